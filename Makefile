@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# thread count of every flow stage; the landed runs used 12, and results repeat only at one count
+NUM_CORES ?= 12
 FLOW_VARIANT ?= base
 
 # the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line;
@@ -76,7 +77,7 @@ clean-flow:
 
 # checks
 SIGNOFF_CONFIG = signoff/puc.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 
 .PHONY: ci function xprop early scan-shift signoff views
 
@@ -109,10 +110,11 @@ FINAL_ODB = $(RESULTS)/7_eco.odb
 
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	scripts/scan_shift/run.sh $(FINAL_ODB) || status=1; \
 	scripts/xprop/run.sh || status=1; \
-	CLOCK_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(RESULTS)/7_eco.spef CLOCK_SPEF_FAST=$(RESULTS)/7_eco.spef \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 

@@ -2,7 +2,8 @@
 Runs
 ====
 
-Every run is flat, with 8 threads and ``OR_SEED`` = 7. The runs up to ``cts-density-070``
+Every run is flat, with ``OR_SEED`` = 7; the flow stages of the 12-column runs ran with 12
+threads (``NUM_CORES``, as their logs record) and the ECO stage with 8. The runs up to ``cts-density-070``
 are at ``PHI_COLUMNS`` = 16 and the later ones at 12. Setup figures are at the slow corner
 and hold figures the worst of the slow and fast corners, both with 5% OCV and the clock
 uncertainty of the limits. Placement runs use ideal clocks and placement parasitics, the
