@@ -79,10 +79,13 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/puc.toml
 SIGNOFF_JOBS ?= 12
 
-.PHONY: ci function xprop early scan-shift signoff views
+.PHONY: ci function unit xprop early scan-shift signoff views
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+unit:
+	tb/unit/run.sh
 
 xprop:
 	scripts/xprop/run.sh
@@ -90,7 +93,7 @@ xprop:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-ci: function xprop early
+ci: function unit xprop early
 
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
@@ -113,6 +116,7 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	scripts/scan_shift/run.sh $(FINAL_ODB) || status=1; \
 	scripts/xprop/run.sh || status=1; \
+	tb/unit/run.sh || status=1; \
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(RESULTS)/7_eco.spef CLOCK_SPEF_FAST=$(RESULTS)/7_eco.spef \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \

@@ -89,3 +89,46 @@ reason = "direction, address and data are held from before the request rises unt
 scheme = "qualified"
 from = ["u_register_port.core_rdata_q"]
 reason = "read data is loaded at the edge that raises the acknowledge and held until the request falls; the cfg side takes it only after the synchronized acknowledge"
+
+# own checks of make signoff, each shown to fail on a defect planted in the copy's final
+# database or RTL; the commands are those of make signoff, with relative paths
+[[fault]]
+name = "clock_root_tap"
+build = "openroad -no_init -exit tests/faults/clock_root_tap.tcl"
+needs = ["build/flow/results/asap7/puc/base/7_eco.odb", "build/flow/results/asap7/puc/base/7_eco.spef"]
+command = "env CLOCK_ODB=build/flow/results/asap7/puc/base/7_eco.odb CLOCK_SPEF_SLOW=build/flow/results/asap7/puc/base/7_eco.spef CLOCK_SPEF_FAST=build/flow/results/asap7/puc/base/7_eco.spef FLOW_HOME=/opt/orfs/flow openroad -no_init -exit scripts/clock_check.tcl"
+says = "clock_check slow: FAIL, skew"
+
+[[fault]]
+name = "scan_chain_break"
+build = "openroad -no_init -exit tests/faults/scan_chain_break.tcl"
+needs = ["build/flow/results/asap7/puc/base/7_eco.odb"]
+command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/base/7_eco.odb"
+says = "reaches nothing, not one scan input or scan_out"
+
+# the chain still traces, so only the shift simulation can see this one
+[[fault]]
+name = "scan_negedge_flop"
+build = "openroad -no_init -exit tests/faults/scan_negedge_flop.tcl"
+needs = ["build/flow/results/asap7/puc/base/7_eco.odb"]
+command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/base/7_eco.odb"
+says = "FAIL scan shift: 1 chains wrong"
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -exit tests/faults/slvt_swap.tcl"
+needs = ["build/flow/results/asap7/puc/base/7_eco.odb", "build/flow/results/asap7/puc/base/1_synth.odb"]
+command = "env PLACED_ODB=build/flow/results/asap7/puc/base/7_eco.odb FLOW_VARIANT=base openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: SLVT share"
+
+[[fault]]
+name = "cout_valid_reset"
+patch = "tests/faults/cout_valid_reset.patch"
+command = "scripts/xprop/run.sh"
+says = "cout_valid x"
+
+[[fault]]
+name = "correction_rounding"
+patch = "tests/faults/correction_rounding.patch"
+command = "tb/unit/run.sh"
+says = "FAIL correction_tb"

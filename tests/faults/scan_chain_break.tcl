@@ -1,0 +1,56 @@
+# deliberate test bug: chain 7 broken at its 200th flop, whose scan input is moved onto its
+# own D net, as a bad re-stitch after a flop swap would leave it
+
+# the copy must hold its own build folder, because in the checkout build is a link to the
+# real results and this script overwrites the final database
+set results build/flow/results/asap7/puc/base
+if {[string first [file normalize [pwd]]/ [file normalize $results]] != 0} {
+  puts "scan_chain_break: $results is outside [pwd], so nothing is written"
+  exit 1
+}
+
+read_db $results/7_eco.odb
+set block [ord::get_db_block]
+
+# next scan flop behind a net, through buffers and inverters
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach pin [$current getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set terminal [[$pin getMTerm] getName]
+        if {[string match SDF* $master] && $terminal eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB|INV)} $master] && $terminal eq "A"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return NULL
+}
+
+set net [[$block findBTerm {scan_in[7]}] getNet]
+for {set position 1} {$position <= 200} {incr position} {
+  set flop [next_scan_flop $net]
+  if {$flop eq "NULL"} {
+    puts "scan_chain_break: chain 7 ends before flop $position"
+    exit 1
+  }
+  set net [[$flop findITerm QN] getNet]
+}
+
+set scan_input [$flop findITerm SI]
+set data_net [[$flop findITerm D] getNet]
+puts "scan_chain_break: [$flop getName]/SI from [[$scan_input getNet] getName] to [$data_net getName]"
+$scan_input disconnect
+$scan_input connect $data_net
+
+# written beside and renamed over it, so that a hard-linked copy never changes the original
+write_db $results/7_eco.fault.odb
+file rename -force $results/7_eco.fault.odb $results/7_eco.odb
