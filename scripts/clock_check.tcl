@@ -131,6 +131,44 @@ foreach pin $clock_pins {
 
 puts "clock_check $corner: $odb_file, $parasitics"
 set failed 0
+
+# a SPEF from another database leaves nets partly annotated, and the tree would then be timed
+# with missing wires; every clock pin's driver must be annotated and no net only in part
+if {[info exists ::env($spef_name)]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+    puts "clock_check $corner: FAIL, parasitic annotation report not understood"
+    exit 1
+  }
+  set section ""
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if {[string match "Found * partially *" $line]} {
+      set section partial
+    } elseif {[string match "Found *" $line]} {
+      set section none
+    } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> driver]} {
+      dict set unannotated $driver 1
+    }
+  }
+  set leaf_drivers {}
+  foreach pin $clock_pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set leaf_drivers [get_full_name $driver] 1
+    }
+  }
+  set bare [lmap driver [dict keys $leaf_drivers] {expr {[dict exists $unannotated $driver] ? $driver : [continue]}}]
+  puts "  parasitics $unannotated_count unannotated and $partial_count partly annotated drivers, [dict size $leaf_drivers] clock leaf drivers"
+  if {$partial_count > 0} {
+    puts "clock_check $corner: FAIL, $partial_count drivers only partly annotated, so the SPEF does not match the database"
+    set failed 1
+  }
+  if {[llength $bare]} {
+    puts "clock_check $corner: FAIL, [llength $bare] clock leaf drivers without parasitics, first [lindex $bare 0]"
+    set failed 1
+  }
+}
 if {[llength $register_arrivals] == 0 || [llength $macro_arrivals] == 0} {
   puts "clock_check $corner: FAIL, [llength $register_arrivals] register and [llength $macro_arrivals] macro clock pins found"
   exit 1
