@@ -86,11 +86,13 @@ detailed_placement
 check_placement -verbose
 
 # trunk rule
-# Nets of the tree that drive only buffers and gates get double spacing on M4 to M7 and
-# double width on M6 and M7. Double width on M4 and M5 left about 250 LEF58_RECTONLY
-# markers on those nets that detailed routing did not clear. The rule is assigned after
-# repair because repair_timing can stop on tree nets that carry a rule (ODB-0445).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+# Nets of the tree that drive only buffers and gates get double spacing on M4 to M7 at the
+# default width. Double width on M4 and M5 left about 250 LEF58_RECTONLY markers that
+# detailed routing did not clear, and on M6 and M7 it breaks the deck's M6.W.3 and M7.W.3
+# (no line-end edge at an even multiple of the minimum width), which the router does not
+# know. The rule is assigned after repair because repair_timing can stop on tree nets that
+# carry a rule (ODB-0445).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && $net ne $port_net} {

@@ -400,9 +400,10 @@ if {[dict size $banks] == 4} {
 # scan chains
 source flow/scan.tcl
 
+# hold repair can string more than eight buffers between two chain flops
 proc chain_next {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach current $nets {
       foreach pin [$current getITerms] {
