@@ -377,10 +377,12 @@ Clock plan
 ==========
 
 The core clock enters at the southwest corner, where the chip's spine tap sits. A trunk on
-M6 and M7 with double width and spacing runs to the bank row on the north edge, which holds
+M4 to M7 with double spacing runs to the bank row on the north edge, which holds
 the farthest sinks, about 270 um away (166 um east and about 104 um north). Insertion delay
 must stay at or under 350 ps and skew at or under 80 ps at SS, over every register and macro
-clock pin, so that the slice matches its siblings on the spine.
+clock pin, so that the slice matches its siblings on the spine. The trunk keeps the default
+width, because a double-width M6 or M7 wire breaks the kit's M6.W.3 or M7.W.3 rule wherever
+its line end is not widened by a via.
 
 =======================================  ========
 Clock stage at SS                        Budget

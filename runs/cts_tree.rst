@@ -60,5 +60,6 @@ Not done
 
 The trunk is not drawn by hand. The builder places the tree and the router takes the
 clock nets on M4 to M7, so the trunk is not held to M6 and M7, only given double width and
-spacing (``clock_trunk``, 61 nets). The register tree alone has 41 ps of skew, which was not
+spacing (``clock_trunk``, 61 nets). The width was later set back to the default
+(``drc_trunk_width.rst``). The register tree alone has 41 ps of skew, which was not
 worked on.
