@@ -139,3 +139,10 @@ eco: $(RESULTS)/6_final.odb
 
 $(RESULTS)/7_eco.odb:
 	$(MAKE) --no-print-directory eco
+
+# picture of the final layout, routing layers M3 to M7 and the die outline
+.PHONY: routed-image
+routed-image:
+	klayout -zz -rd gds_file=$(RESULTS)/7_eco.gds -rd lyp_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd layers=30,40,50,60,70,235 -rd png_file=runs/puc_routed.png -rd width=900 -rd height=620 \
+		-r flow/gds_image.py

@@ -117,4 +117,4 @@ full sign-off run (``signoff-full-3``, ``signoff run signoff/puc.toml -j 13 --re
 Setup stayed at +12.6 ps at SS, and hold is +1.4 ps at FF in both modes. The clock check
 (211.5 to 281.0 ps, 69.5 ps of skew at SS), the scan shift simulation, the floorplan check
 and the four-state reset run passed on this database. ``make signoff`` from a clean
-checkout has not been run.
+checkout later rebuilt the same database and repeated this result (``signoff_clean.rst``).

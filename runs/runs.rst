@@ -39,6 +39,23 @@ eco-2                   ECO, GDS, sign-off      +12.6      0          -1.0      
                                                                       (FF, 2)
 eco-3                   ECO, GDS, sign-off      +12.6      0          +1.4       0            0       51,378, 43 ECO cells
                         PASS
+clean-1                 make signoff from a     +12.6      0          +1.4       0            0       51,378, same databases
+                        clean checkout, PASS
+clean-2                 make signoff from a     +12.6      0          +1.4       0            0       51,378, same databases
+                        clean checkout, PASS
+release-1               release run on          +12.6      0          +1.4       0            0       51,378
+                        clean-2, PASS
+drc-draws-1             12 DRC draws on         -          -          -          -            -       M6.W.3 at three
+                        clean-2, FAIL                                                                 places
+trunk-spacing-1         make signoff from the   +15.6      0          +1.0       0            0       51,431, floorplan
+                        tree on, FAIL                                                                 check chain depth
+trunk-spacing-2         make signoff, PASS      +15.6      0          +1.0       0            0       51,431
+clean-3                 make signoff from a     +15.6      0          +1.0       0            0       51,431, same databases
+                        clean checkout, PASS
+release-3               release run on          +15.6      0          +1.0       0            0       51,431
+                        clean-3, PASS
+drc-draws-2             12 DRC draws on         -          -          -          -            -       0 markers
+                        trunk-spacing-2, PASS
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -51,7 +68,11 @@ the detailed router's marker count, and a dash means that no detailed route ran.
 with extracted parasitics, at every corner and mode; its hold figure is the shift-mode miss,
 and func hold is +1.0 ps at FF. The ECO rounds are recorded in ``eco_final.rst``, and
 ``eco-2`` and ``eco-3`` are timed by the second and third full sign-off runs, and
-``signoff-full-3`` gave SIGNOFF PASS.
+``signoff-full-3`` gave SIGNOFF PASS. ``clean-1``, ``clean-2`` and ``clean-3`` are ``make
+signoff`` from a clean checkout, and ``release-1`` and ``release-3`` are release runs on the
+databases of ``clean-2`` and ``clean-3``, all recorded in ``signoff_clean.rst``. The DRC
+draws and the two ``trunk-spacing`` runs are recorded in ``drc_trunk_width.rst``. The DRC
+draws check the layout only, so their timing columns are empty.
 
 ``place-phi12`` is the first placement at 12 columns. It placed 3,705 fewer cells than
 ``place-density-070`` with the same flow, and its worst paths moved from the register port

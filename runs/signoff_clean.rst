@@ -1,0 +1,124 @@
+==============================
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` rebuilds every stage from the committed files and then runs ``signoff run
+signoff/puc.toml --record`` and the project's own checks: the scan shift simulation, the
+four-state reset run, the correction unit testbench, the clock check with the extracted
+parasitics of the ECO database, and the floorplan check. It was run twice, each time in a
+fresh clone with ``build`` linked to an empty folder, with ``NUM_CORES`` = 12 and
+``SIGNOFF_JOBS`` = 12.
+
+First run (clean-1)
+===================
+
+The first run (``clean-1``) was made at commit ``be65496`` from a clone in a folder where
+the locked limits could not be found, so the lock check stood as not applicable. Its
+databases of synthesis, floorplan, placement and the clock tree, and the routed, final and
+ECO databases (``5_route.odb``, ``6_final.odb``, ``7_eco.odb``), are byte for byte those of
+the stage-by-stage build that ``signoff-full-3`` judged. The global-route database differs
+from it by 12 bytes in size, with the same metrics. The ECO GDS has the same content
+(KLayout's layout compare), and the ECO SPEF differs only in its date line. Sign-off wrote
+the same figures to ``runs/signoff.csv``. The whole target took 58 minutes of wall time::
+
+    PASS  slack        36 of 36 items passed, 125 s
+    PASS  drc          3 of 3 items passed, 401 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    SIGNOFF PASS puc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    clock_check: PASS
+
+Setup slack was +12.6 ps at SS and hold slack +1.4 ps at FF, in both modes. The clock check
+gave insertion delays of 211.5 to 281.0 ps and a skew of 69.5 ps at SS, and 44.8 ps at FF.
+The floorplan check passed with an SLVT share of 9.0% of 51,378 cells.
+
+Second run (clean-2)
+====================
+
+The second run (``clean-2``) was made at commit ``1d94d7e``, which adds the correction unit
+testbench, the planted faults and the parasitic annotation check of the clock check. The
+clone stood where the locked limits are found, so lock was compared. The flow again gave the
+same ``6_final.odb`` and ``7_eco.odb``, GDS content and figures, and the target took 56
+minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 99 s
+    PASS  faults       6 of 6 items passed, 154 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+      parasitics 364 unannotated and 0 partly annotated drivers, 362 clock leaf drivers
+    clock_check: PASS
+    ok: SLVT share 9.0% of 51378 cells
+
+The 364 drivers without parasitics are the 40 unread input bits and 324 dummy loads
+(``clkload*``) that the tree builder adds to balance its leaves, whose outputs drive nothing.
+None of them drives a register or SRAM clock pin.
+
+The six faults are planted by sign-off in a copy of the project and its build. Each one
+turns a passing own check into a failing one.
+
+=======================  ===============================================  =======================
+Fault                    Defect in the copy                               Check that fails
+=======================  ===============================================  =======================
+``clock_root_tap``       one register clock pin moved onto the root net   clock check (skew)
+``scan_chain_break``     one scan input moved onto a functional net       scan shift (tracing)
+``scan_negedge_flop``    one chain flop swapped to its falling-edge twin  scan shift (simulation)
+``slvt_swap``            every third LVT cell swapped to SLVT (39.3%)     floorplan check
+``cout_valid_reset``     reset of the ``cout_valid`` register removed     four-state reset run
+``correction_rounding``  rounding constant of the correction 31, not 32   correction testbench
+=======================  ===============================================  =======================
+
+Release run (release-1)
+=======================
+
+``signoff run signoff/puc.toml --release`` on the database of ``clean-2`` applied the
+release bars and compared the figures with ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Third run (clean-3)
+===================
+
+The third run (``clean-3``) was made at commit ``bd5c946``, after the clock trunk rule
+lost its double width (``drc_trunk_width.rst``), in a fresh clone with an empty build folder.
+It rebuilt every stage, and its ECO database is byte for byte that of ``trunk-spacing-2``.
+The target took 54 minutes and exited 0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 94 s
+    PASS  drc          3 of 3 items passed, 336 s
+    PASS  faults       6 of 6 items passed, 133 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+      all          6959 pins  insertion min  211.1  max  281.6  mean  238.6 ps  skew  70.5 ps
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/base/7_eco.odb
+
+Setup slack is +15.6 ps at SS and hold slack +1.0 ps at FF. Sign-off wrote the same figures
+as ``trunk-spacing-2`` to ``runs/signoff.csv``.
+
+A release run on the database of ``clean-3`` (``release-3``, ``signoff run
+signoff/puc.toml --release``) also passed, with the figures compared::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+What these runs leave out
+=========================
+
+The DRC deck runs on a draw of 44 of the die's 216 windows in each run. Further draws on
+the layout of ``clean-2`` (``drc-draws-1``) found M6.W.3 markers at three places that the
+default draw of ``clean-2`` and ``release-1`` had missed, so the layout that those runs
+passed is not DRC clean. ``drc_trunk_width.rst`` records the cause and the fix.
+
+The RTL compare rests on random simulation for one of its 22,612 points
+(``u_cluster_buffer.write_data_q[63]``), and the equivalence and RTL compares hold
+``scan_en`` and ``scan_mode`` at 0. Power and IR drop are estimates, because the SRAM views
+are typical only, and IR drop is static with the supply taken as ideal at the block's M9
+pins.
