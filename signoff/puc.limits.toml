@@ -62,3 +62,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20250
