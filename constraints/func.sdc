@@ -125,3 +125,6 @@ set_false_path -hold -from $core_read_data -to [get_clocks cfg_clk]
 # path groups
 set forward_registers [get_cells -hierarchical {*forward_word_q*}]
 group_path -name forwarding_loop -from $forward_registers -to $forward_registers
+# the other half of the loop: bank read data through forward select and the add
+set bank_read_clocks [get_pins {u_acc*.u_bank*.u_macro/rclk}]
+group_path -name forwarding_read -from $bank_read_clocks -to $forward_registers

@@ -26,6 +26,9 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap
 section "setup, slow corner, forwarding_loop group"
 report_checks -path_delay max -scenes slow -path_group forwarding_loop -group_path_count 4 -fields {fanout} -digits 1
 
+section "setup, slow corner, forwarding_read group"
+report_checks -path_delay max -scenes slow -path_group forwarding_read -group_path_count 4 -fields {fanout} -digits 1
+
 section "setup summary"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
