@@ -98,14 +98,49 @@ ci: function unit xprop early
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
 
-# hand-off views from the final database, one corner a session; the database is built only
-# when it is missing, because the synth step always renews the scan swap
+# hand-off views from the final database, one corner a session and two sessions at a time;
+# the database is built only when it is missing, because the synth step always renews the scan swap
 $(RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory gds
 
-views: $(RESULTS)/7_eco.odb
-	VIEW_RESULTS=$(RESULTS) VIEW_STEM=7_eco VIEW_CORNER=slow openroad -no_init -exit flow/views.tcl
-	VIEW_RESULTS=$(RESULTS) VIEW_STEM=7_eco VIEW_CORNER=fast openroad -no_init -exit flow/views.tcl
+VIEWS_DIR ?= build/views
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_STEM ?= 7_eco
+VIEW_THREADS ?= 4
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_STEM=$(VIEW_STEM) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_OPENROAD = openroad -no_init -threads $(VIEW_THREADS) -exit
+VIEW_FILES = $(foreach corner,slow fast,$(VIEWS_DIR)/puc_$(corner).lib \
+               $(foreach mode,func shift,$(VIEWS_DIR)/puc_$(mode)_$(corner).sdc $(VIEWS_DIR)/puc_$(mode)_$(corner)_timing.rpt)) \
+             $(VIEWS_DIR)/puc_scan_chains.json
+
+views: $(VIEW_RESULTS)/$(VIEW_STEM).odb
+	$(if $(filter build/%,$(VIEWS_DIR)),,$(error VIEWS_DIR must lie under build/))
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_RESULTS)/$(VIEW_STEM).gds $(VIEWS_DIR)/puc.gds
+	cp $(VIEW_RESULTS)/$(VIEW_STEM).spef $(VIEWS_DIR)/puc.spef
+	$(MAKE) --no-print-directory -j2 $(VIEW_FILES)
+
+# stem MODE_CORNER
+$(VIEWS_DIR)/puc_%.sdc:
+	$(VIEW_ENV) VIEW_WRITE=sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(VIEW_OPENROAD) flow/views.tcl
+
+# the timing model takes the input edges that the functional SDC session writes
+$(VIEWS_DIR)/puc_%.lib: $(VIEWS_DIR)/puc_func_%.sdc
+	$(VIEW_ENV) VIEW_WRITE=liberty VIEW_CORNER=$* $(VIEW_OPENROAD) flow/views.tcl
+
+$(VIEWS_DIR)/puc_%_timing.rpt: $(VIEWS_DIR)/puc_%.sdc
+	$(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(VIEW_OPENROAD) flow/view_reports.tcl
+
+$(VIEWS_DIR)/puc_scan_chains.json:
+	$(VIEW_ENV) $(VIEW_OPENROAD) scripts/scan_chains.tcl
+
+# timing models in a small context against the flat timing of the same database
+.PHONY: model-check
+model-check:
+	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh
 
 # full sign-off: every stage to GDS, the sign-off command and the project's own checks;
 # every check runs, and the target fails if any of them failed
@@ -128,10 +163,12 @@ LOGS = build/flow/logs/asap7/puc/$(FLOW_VARIANT)
 ECO_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
           $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
+ECO_TCL = $(if $(filter closure,$(FLOW_VARIANT)),flow/closure/eco.tcl,flow/eco.tcl)
+
 .PHONY: eco
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(LOGS)
-	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit flow/eco.tcl
+	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit $(ECO_TCL)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/7_eco.def \
 		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
 		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \
@@ -146,3 +183,9 @@ routed-image:
 	klayout -zz -rd gds_file=$(RESULTS)/7_eco.gds -rd lyp_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd layers=30,40,50,60,70,235 -rd png_file=runs/puc_routed.png -rd width=900 -rd height=620 \
 		-r flow/gds_image.py
+
+# units of the final database, coloured as in the placed picture
+.PHONY: final-image
+final-image:
+	IMAGE_ODB=$(RESULTS)/7_eco.odb IMAGE_BOXES=$(REPORTS)/7_eco_units.txt openroad -no_init -exit flow/image.tcl
+	klayout -zz -rd boxes_file=$(REPORTS)/7_eco_units.txt -rd png_file=runs/puc_final.png -r flow/image.py

@@ -1,0 +1,190 @@
+=====================================
+Hand-off views of the final database
+=====================================
+
+The views, reports and checks below come from ``build/flow/results/asap7/puc/base/7_eco.odb``
+with its extracted parasitics ``7_eco.spef``. The reports repeat the sign-off figures of
+``clean-3`` on that database (setup +15.6 ps at SS, hold +1.0 ps at FF). ``make views``
+wrote everything into ``build/views`` in 2 min 11 s (eleven OpenROAD sessions of 4 threads,
+two at a time), ``make model-check`` took 22 s and ``scripts/model_check/bad_view.sh`` 32 s.
+
+Views
+=====
+
+The results folder holds no ``7_eco.v``, so the netlist is written from the database, without
+filler, decap and tap cells. The timing model of each corner comes as a pair: the main file
+for setup and for the late clock-to-output, and a ``_min`` file with the early
+clock-to-output, which ``write_timing_model`` leaves out.
+
+==============================  =====================================================
+File                            Content
+==============================  =====================================================
+``puc.gds``                     copy of ``7_eco.gds``
+``puc.v``                       netlist of the database
+``puc.lef``                     abstract, ``write_abstract_lef -bloat_occupied_layers``
+``puc.spef``                    copy of ``7_eco.spef``
+``puc_slow.lib``,               timing model at SS, for ``read_liberty -max`` and
+``puc_slow_min.lib``            ``read_liberty -min``
+``puc_fast.lib``,               the same at FF
+``puc_fast_min.lib``
+``puc_func_slow.sdc`` and       both modes at both corners, with the reference registers
+three more                      of the port budgets written out
+``puc_scan_chains.json``        the 16 chains in shift order
+``puc_*_timing.rpt``            timing reports of both modes at both corners
+==============================  =====================================================
+
+Timing reports
+==============
+
+==========  ======  =========  ==========  ===============  ==================================
+Mode        Corner  Setup WNS  Hold WNS    forwarding_loop  forwarding_read (setup, hold)
+                                           (setup, hold)
+==========  ======  =========  ==========  ===============  ==================================
+func        SS      +15.6 ps   +22.6 ps    +234.8, +32.5    +19.5, +234.7
+func        FF      +236.5 ps  +1.0 ps     +501.7, +8.6     +283.3, +203.6
+shift       SS      +696.6 ps  +30.4 ps    (func only)      (func only)
+shift       FF      +789.5 ps  +2.8 ps     (func only)      (func only)
+==========  ======  =========  ==========  ===============  ==================================
+
+The worst setup path of the functional mode runs from a bank's read clock through the
+lane select and add to the bank's write data, and the ``forwarding_read`` group is 4 ps
+behind it. From ``puc_func_slow_timing.rpt``::
+
+  ==== group forwarding_read, worst setup path
+  Startpoint: u_acc1.u_bank1.u_macro
+  Endpoint: u_acc1.forward_word_q[48]$_DFF_P_
+                        266.7  266.7   clock network delay (propagated)
+                  54.4    0.0  266.7 ^ u_acc1.u_bank1.u_macro/rclk (fakeregfile_128x64)
+       2    3.2    8.2  239.8  506.5 v u_acc1.u_bank1.u_macro/rdata_out[2] (fakeregfile_128x64)
+                              1036.9   data arrival time
+                        195.9 1084.9   clock network delay (propagated)
+                        -27.0 1057.9   clock uncertainty
+                         17.8 1075.7   clock reconvergence pessimism
+                        -19.3 1056.4   library setup time
+                                19.5   slack (MET)
+
+  ==== clock insertion delay and skew
+  clk: 6969 clock pins, late arrival of the rising edge 211.1 to 281.6 ps, skew 70.5 ps
+  cfg_clk: 74 clock pins, late arrival of the rising edge 58.8 to 61.2 ps, skew 2.5 ps
+
+  ==== slew, capacitance and fanout
+  _55903_/B                             320.0  288.7   31.3 (MET)
+  _65351_/Y                              23.0   11.7   11.4 (MET)
+  largest fanout of a signal net: 96 (net7155)
+
+The insertion line counts as ``scripts/clock_check.tcl`` does and gives the same range. The
+``report_clock_latency`` table above it in each report takes the early arrival for its
+minimum, so its 101 ps of skew at SS holds the OCV spread as well. At FF the range is 146.2 to
+192.1 ps (45.9 ps of skew).
+
+The shift reports cover less than they seem to. A clock gate whose SE input is held at 1
+passes no clock edge in OpenSTA, so in shift 5,539 of the 6,969 ``clk`` pins are unclocked in
+these reports, and no path reaches the corrected-cluster outputs. Shift timing of those
+registers rests on the sign-off command, which times them.
+
+Constraints read back
+=====================
+
+Each hand-off SDC is the block's own SDC with the helper's reference registers written
+out as pins, so it needs nothing beyond OpenSTA. The helper picks a different register in
+each mode and corner (``u_density.density_q[104][8]`` for ``func`` at SS,
+``u_correction.s2_data_q[38]`` at FF), so there is one file for each. Read back on the
+database, every port slack equals that of the block's SDC in all four files (largest
+difference 0.000 ps). With the deposit budget changed from 400 to 410 ps in a copy, and
+with ``forwarding_read`` left out of another, the report session fails::
+
+  view_reports func slow: FAIL, 132 port slacks differ from constraints/func.sdc, first dep0_valid (41.401993 against 51.401993)
+  view_reports func slow: FAIL, path group forwarding_read is not defined by constraints/func.sdc
+
+Scan chains
+===========
+
+``scripts/scan_chains.tcl`` traces the chains in the database: 15 chains of 462 or 463
+flops on ``clk`` and 70 flops on ``cfg_clk``, 7,007 in all, every chain from ``scan_in[i]`` to
+``scan_out[i]``, with the lengths and inversions that ``scripts/scan_shift/trace_chains.py``
+finds in the netlist. On a copy of
+the database with chain 7 broken at its 200th flop (``tests/faults/scan_chain_break.tcl``)
+it fails::
+
+  scan_chains: FAIL, chain 7: u_readout.history_q[118]$_DFF_P_ reaches nothing, not one scan input or scan_out
+  scan_chains: FAIL, chain 7 does not reach a scan_out port
+
+Timing model check
+==================
+
+``make model-check`` puts each model into a context (``scripts/model_check/context.v``) with
+the budgets of ``constraints/func.sdc`` counted from the ideal clock at the block's pins,
+BUFx2 drivers on the data inputs and 10 fF loads, and compares every port's slack with the
+flat timing of the database under the same constraints, with the clock propagated from its
+pin. A first model, written as ``write_timing_model`` gives it, was far off. The tool sets
+the OCV derates aside, counts the SDC's 10 fF port load a second time in every output table,
+takes the input checks with an ideal edge, and writes one clock-to-output for early and late.
+``flow/views.tcl`` now writes the model with no port load, with the edge of the BUFx2 driver
+on each input, and moves every arc by what OCV changes in the flat timing, and it writes the
+early clock-to-output into the ``_min`` file. Slack differences at SS, model minus flat:
+
+================  =====================  ===================  ========
+Port              Figure                 First model          Now
+================  =====================  ===================  ========
+``dep0_data[3]``  setup                  +20.8 ps             +0.0 ps
+``dep0_data[3]``  hold                   +13.1 ps             +0.9 ps
+``scan_in[0]``    setup                  +17.1 ps             +0.1 ps
+``reg_addr[0]``   setup                  +8.2 ps              +0.0 ps
+``cout_data[3]``  late clock-to-output   -8.8 ps              +2.4 ps
+``cout_data[3]``  early clock-to-output  +60.8 ps             +0.2 ps
+``reg_rdata[0]``  early clock-to-output  +38.6 ps             -0.0 ps
+================  =====================  ===================  ========
+
+The check allows 5 ps, as derived in ``scripts/model_check/model.tcl``. Worst differences
+over 684 figures at each corner:
+
+==============  =====================  ===================  ===================
+Ports           Figure                 SS                   FF
+==============  =====================  ===================  ===================
+deposits        setup, hold            -0.5, +1.6 ps        -0.5, +1.1 ps
+deposits        clock-to-output        +2.7, -0.2 ps        +2.0, -0.6 ps
+clusters in     setup, hold            -1.9, +3.8 ps        -1.5, +2.7 ps
+clusters in     clock-to-output        +2.9, -0.4 ps        +2.1, -0.7 ps
+clusters out    clock-to-output        +9.6, -7.4 ps        +12.1, -10.5 ps
+register port   setup, hold            +0.1, +0.8 ps        +0.0, +0.4 ps
+register port   clock-to-output        +3.3, +0.6 ps        +2.4, -0.8 ps
+scan            setup, hold            +0.1, +0.8 ps        -0.0, +0.5 ps
+scan            clock-to-output        +1.6, +0.3 ps        +1.2, -0.3 ps
+==============  =====================  ===================  ===================
+
+Clock-to-output is given late, then early. The check fails at both corners on one port::
+
+  model_check slow: cout_valid late clock-to-output differs by +9.6 ps (flat -6.4, model 3.3)
+  model_check slow: cout_valid early clock-to-output differs by -7.4 ps (flat 339.0, model 331.6)
+  model_check slow: FAIL, 2 of 684 figures over 5.0 ps
+  model_check fast: cout_valid late clock-to-output differs by +12.1 ps (flat 155.1, model 167.2)
+  model_check fast: cout_valid early clock-to-output differs by -10.5 ps (flat 216.7, model 206.3)
+  model_check fast: FAIL, 2 of 684 figures over 5.0 ps
+
+The output buffer of ``cout_valid`` (``output291``) stands at x = 57 um, 116 um from its pin
+on the east edge, so the port net carries 18.3 fF and 25 ps of wire. A Liberty table takes
+that net as a lumped load and cannot show the delay that the chip's 10 fF adds behind its
+resistance, so the model gives ``cout_valid`` 10 to 12 ps early. At every other timed port the
+nearest cell stands within 31 um of the pin. The fix is in the layout, a buffer at the pin.
+
+The model's insertion delay at ``clk`` is 171.4 to 269.5 ps at SS and 121.3 to 186.0 ps at
+FF, and at ``cfg_clk`` 37.1 to 46.6 ps and 25.3 to 32.5 ps. These figures include OCV and no
+port driver. With the port driving cell counted in (``bad_view.sh``, the same script without
+``::hand_off_view``) the check fails on 464 of 684 figures::
+
+  scan           late clock-to-output     -13.3 ps  scan_out[15]
+  insertion delay at clk in the model: 180.5 to 281.6 ps (rising edge)
+  model_check slow: FAIL, 464 of 684 figures over 5.0 ps
+  bad_view: the check fails on the view with the port driving cells counted in
+
+Read without its ``_min`` file, the SS model gives the early clock-to-output up to 248 ps
+late (``dep0_ready``), and 54 ps on the ``cout_data`` bits.
+
+Not checked
+===========
+
+The resets ``rst_n`` and ``cfg_rst_n`` are listed but not compared, because the block bounds
+them by ``set_max_delay`` to their synchronizers and the model holds plain setup arcs. Only
+the functional mode is compared. OpenSTA takes the model's insertion delay out of every arc
+when the chip's clock is ideal (``macro clock tree delay`` in its reports), so the context,
+like the chip, must propagate its clocks. The views were read by OpenROAD and OpenSTA only.
