@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = M7
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL \
                   -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export PUC_SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
@@ -72,3 +73,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 # run control
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
+
+# closure variant: each repair in the stage that owns it, until it replaces base
+ifeq ($(FLOW_VARIANT),closure)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/closure/place.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/closure/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/closure/scan_enable.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/closure/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/closure/route.tcl
+export ROUTE_HOLD_MARGIN = 8
+endif
