@@ -71,10 +71,13 @@ power (mW, estimate)                       29.42              29.42
 
 The same twelve seeds (``drc-draws-2``, seeds 2 to 13) on the new layout all passed with 0
 markers, and so did the default draws of ``trunk-spacing-2``, ``clean-3`` and
-``release-3``. By the extent of the clipped window layouts, the draw of seed 5 reaches all
-three former places::
+``release-3``. An earlier version of this record said that the draw of seed 5 reaches all
+three former places. Counted later with ``scripts/drc_coverage.py``, seed 5 reaches the
+places at x = 101.02 um and x = 106.25 um, but not the one at (48.84, 21.07) um, which lies
+in window x5y2. That window is drawn by seeds 3, 4, 6, 7, 9, 11 and 13, which passed on the
+new layout, so each former place was drawn again by at least one passing seed::
 
     PASS  drc          3 of 3 items passed
 
-Each draw takes 44 windows at random, so the draws together do not cover every window. Which
-windows they reached was not counted.
+Each draw takes 44 windows, so the draws together do not cover every window. The windows that
+the draws reached are counted in ``drc_coverage.rst``.
