@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 # thread count of every flow stage; the landed runs used 12, and results repeat only at one count
 NUM_CORES ?= 12
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= closure
 
 # the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line;
 # DFFHQx4 has no scan twin, and scan flops stay usable so that repair can size them
@@ -155,6 +155,7 @@ signoff: views
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(RESULTS)/7_eco.spef CLOCK_SPEF_FAST=$(RESULTS)/7_eco.spef \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	exit $$status
 
 # ECO round on the routed database, written beside it as 7_eco; like the views, it never
@@ -163,12 +164,10 @@ LOGS = build/flow/logs/asap7/puc/$(FLOW_VARIANT)
 ECO_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
           $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-ECO_TCL = $(if $(filter closure,$(FLOW_VARIANT)),flow/closure/eco.tcl,flow/eco.tcl)
-
 .PHONY: eco
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(LOGS)
-	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit $(ECO_TCL)
+	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit flow/eco.tcl
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/7_eco.def \
 		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
 		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \

@@ -403,6 +403,28 @@ adds no load to a common leaf. Skew is measured again after the SRAM clock pins 
 attached. ``scripts/clock_check.tcl`` measures insertion delay and skew at SS over every
 register and macro clock pin and fails ``make signoff`` when either is over.
 
+The tree is built to a slew of at most 100 ps at SS on every pin of the clock network, well
+inside the library limit of 320 ps, so that wire delay stays a small part of the skew. The
+clock check reads that slew in both modes at both corners and fails above 100 ps at SS. The
+limit sets how far apart the loads of one tree buffer may lie. A ``BUFx12f`` driving a
+branch of about 30 fF gives up to 60 ps of slew, which leaves 80 ps to the wire (in
+quadrature). A wire of length L to the farthest load, with the pin load C spread along it,
+has the Elmore time constant r L (c L / 2 + C / 2). With the platform's clock wire figures
+(r = 51.4 ohm/um, c = 0.1445 fF/um) and a 10 to 90% slew of ln 9 times that constant, the
+bound is a time constant of 36.4 ps. That allows about 70 um to a branch of 10 fF and about
+26 um to one of 50 fF. After the tree is built, ``flow/clock.tcl`` moves a branch buffer
+that is off the centre of its loads to that centre where this suffices, and otherwise splits
+the loads by halves into groups that meet the bound, each with a buffer of its own.
+
+==================================  ===================================
+Clock network figure                Limit
+==================================  ===================================
+insertion delay at SS               350 ps, every register and SRAM pin
+skew at SS                          80 ps, same pins
+slew at SS                          100 ps, every clock-network pin
+tree-net time constant              36.4 ps, ``flow/clock.tcl``
+==================================  ===================================
+
 Timing budgets
 ==============
 
@@ -565,6 +587,17 @@ event rate                             one event every 506 cycles, no input stal
 correction latency                     at most 7 cycles from buffer read to output register
 placed cells                           about 47,000, an estimate
 =====================================  ===============================================================
+
+The sign-off configuration includes the locked limits of this specification: the clocks and
+their uncertainties, the port budgets, the routing and supply layers, the static IR-drop
+limit, the SRAM power adders, a ceiling of 94,000 cells and two goals, no input stall in the
+workload run and a die of at most 20,250 um2. The die goal is the 173.27 um by 116.85 um die
+that 52% starting utilization at 3:2 gives on the frozen netlist. The cell ceiling is twice
+the planned size, not a target. Sign-off judges the outline only by its area and the clock
+tree only at the register clock pins, so clock insertion delay, skew and slew over every
+clock pin, the SLVT share and the utilization are measured by the project's own scripts
+(``scripts/clock_check.tcl`` and ``scripts/check_floorplan.tcl``), which fail
+``make signoff`` when a figure is over.
 
 RTL freeze
 ==========

@@ -28,6 +28,10 @@ proc ungated_leaf_buffers {root} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
+        # the builder's dummy loads drive nothing
+        if {$output eq "NULL"} {
+          continue
+        }
         set registers 0
         foreach load [$output getITerms] {
           if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]
@@ -48,8 +52,10 @@ proc ungated_leaf_buffers {root} {
 }
 
 # SRAM port gates
-# Each gate takes the input net of the nearest ungated leaf buffer, so that the gate stands in
-# for one buffer level and its SRAM pin arrives with the registers around it.
+# Each gate takes the input net of the buffer that drives the nearest ungated leaf buffer. An
+# ICGx4 into the 25 fF SRAM pin takes about as long as two buffer levels, so the gate stands
+# in for the branch buffer and the leaf buffer, and its SRAM pin arrives with the registers
+# around it. One level lower, the SRAM pins came 50 ps after the registers' mean.
 set leaves [ungated_leaf_buffers $port_net]
 if {[llength $leaves] == 0} {
   utl::error FLW 934 "no ungated leaf buffer found below clk"
@@ -69,9 +75,290 @@ foreach entry $::sram_port_gates {
     }
   }
   set tap [[$nearest findITerm A] getNet]
+  set branch [[$tap getFirstOutput] getInst]
+  if {[string match BUF* [[$branch getMaster] getName]]} {
+    set tap [[$branch findITerm A] getNet]
+  }
   [$gate findITerm CLK] connect $tap
   utl::info FLW 935 [format "%s on %s, %.1f um from %s" $gate_name [$tap getName] \
     [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
+}
+detailed_placement
+
+# tree nets spread too wide
+# A tree net's wire may add at most 80 ps of slew at SS, the share that the 100 ps clock slew
+# target leaves beside the 60 ps of its driver. With the platform's clock wire figures and the
+# loads spread along the wire, the Elmore time constant r*L*(c*L/2 + C/2) must stay under
+# 80 ps / ln 9 = 36.4 ps, where L is the farthest load from the driver and C the pin load.
+# A tree buffer over the bound moves to the centre of its loads where that is enough. Other
+# nets have their loads split by halves along the longer side until each group passes from
+# its centre. The nearest group that passes from the driver stays on it, and a single load
+# stays too, because a buffer beside it would not shorten its wire.
+set ::clock_wire_r 0.0514
+set ::clock_wire_c 0.1445
+set ::clock_tau_max [expr {80.0 / log(9.0)}]
+set ::split_cell BUFx12f_ASAP7_75t_SL
+
+proc tree_net_tau {x y loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0.0
+  set capacitance 0.0
+  foreach load $loads {
+    lassign $load load_x load_y pin_cap
+    set length [expr {max($length, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+    set capacitance [expr {$capacitance + $pin_cap}]
+  }
+  return [expr {$::clock_wire_r * $length * ($::clock_wire_c * $length / 2.0 + $capacitance / 2.0)}]
+}
+
+proc tree_group_center {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+proc tree_split_groups {loads} {
+  lassign [tree_group_center $loads] x y
+  if {[llength $loads] == 1 || [tree_net_tau $x $y $loads] <= $::clock_tau_max} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tree_split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [tree_split_groups [lrange $sorted $half end]]]
+}
+
+proc tree_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set pin_cap [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0] capacitance]
+    lassign [$inst getLocation] x y
+    lappend loads [list $x $y $pin_cap $pin]
+  }
+  return $loads
+}
+
+# a copy of a branch buffer on the same input net, for one group of its loads; the edits go
+# straight to the database, so the parasitics are estimated again before the next insertion
+proc clone_tree_buffer {driver_inst group} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name "clock_clone_[incr ::clock_clones]"
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  lassign [tree_group_center $group] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm Y] connect $net
+  foreach load $group {
+    set iterm [sta::sta_to_db_pin [lindex $load 3]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc split_wide_tree_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed 0
+  estimate_parasitics -placement
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set loads [tree_net_loads $net]
+    set tau [tree_net_tau $driver_x $driver_y $loads]
+    if {[llength $loads] < 2 || $tau <= $::clock_tau_max} {
+      continue
+    }
+    set input_net NULL
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      set input_net [[$driver_inst findITerm A] getNet]
+    }
+    set movable [expr {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0}]
+
+    # a branch buffer away from the centre of its loads moves there where that is enough; its
+    # input net is judged in the next pass
+    lassign [tree_group_center $loads] center_x center_y
+    if {$movable && [tree_net_tau $center_x $center_y $loads] <= $::clock_tau_max} {
+      $driver_inst setLocation $center_x $center_y
+      utl::info FLW 937 [format "%s: %d loads, tau %.1f ps, driver moved %.1f um to their centre" [$net getName] \
+        [llength $loads] $tau [expr {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($dbu)}]]
+      incr changed
+      continue
+    }
+
+    # The port buffer keeps its place at the pin, so loads that pass together get a repeater
+    # halfway to their centre.
+    set groups [tree_split_groups $loads]
+    if {[llength $groups] == 1} {
+      set x [expr {($driver_x + $center_x) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $center_y) / 2.0 / $dbu}]
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell $::split_cell -load_pins [lmap load $loads {lindex $load 3}] -location [list $x $y] \
+        -buffer_name clock_repeater -net_name clock_repeater_net
+      [[sta::sta_to_db_pin [lindex $loads 0 3]] getNet] setSigType CLOCK
+      utl::info FLW 937 [format "%s: %d loads, tau %.1f ps, repeater halfway to their centre" [$net getName] \
+        [llength $loads] $tau]
+      incr changed
+      continue
+    }
+
+    # Other groups get a copy of a branch buffer on its input net, so that their loads keep
+    # the depth of the tree; behind a clock gate, or the port buffer, they get a buffer.
+    set kept ""
+    set kept_distance 0
+    foreach group $groups {
+      lassign [tree_group_center $group] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {[tree_net_tau $driver_x $driver_y $group] <= $::clock_tau_max && ($kept eq "" || $distance < $kept_distance)} {
+        set kept $group
+        set kept_distance $distance
+      }
+    }
+    set added 0
+    foreach group $groups {
+      if {$group eq $kept || [llength $group] == 1} {
+        continue
+      }
+      if {$movable} {
+        clone_tree_buffer $driver_inst $group
+      } else {
+        lassign [tree_group_center $group] x y
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell $::split_cell -load_pins [lmap load $group {lindex $load 3}] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_split_buffer -net_name clock_split_net
+        [[sta::sta_to_db_pin [lindex $group 0 3]] getNet] setSigType CLOCK
+      }
+      incr added
+    }
+    utl::info FLW 937 [format "%s: %d loads, tau %.1f ps, %d groups, %d %s" [$net getName] \
+      [llength $loads] $tau [llength $groups] $added [expr {$movable ? "copies of the driver" : "buffers"}]]
+    incr changed $added
+  }
+  return $changed
+}
+
+# the buffers that a split adds load their driver's net in turn, so the pass repeats
+set ::clock_clones 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed [split_wide_tree_nets]
+  utl::info FLW 938 "tree split pass $pass: $changed buffers moved or added"
+  if {$changed == 0} {
+    break
+  }
+}
+detailed_placement
+
+# latency after the edits
+# The builder balanced the ungated register tree against the gated ones with a chain of
+# delay buffers, before the SRAM gates and the moves above loaded that tree. A buffer with a
+# single buffer load is taken out while the mid-range of the sinks below it lies later than
+# that of the other sinks by more than half its own delay.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+          lappend sinks [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        } else {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc remove_late_chain_buffer {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set all {}
+  foreach sink [tree_sinks [[$block findBTerm clk] getNet]] {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set all $sink $arrival
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$input getBTerms]]} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set below {}
+    foreach sink [tree_sinks $output] {
+      if {[dict exists $all $sink]} {
+        dict set below $sink [dict get $all $sink]
+      }
+    }
+    if {[dict size $below] == 0 || [dict size $below] == [dict size $all]} {
+      continue
+    }
+    set others [lmap {sink arrival} $all {expr {[dict exists $below $sink] ? [continue] : $arrival}}]
+    set name [$inst getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set late [expr {([tcl::mathfunc::min {*}[dict values $below]] + [tcl::mathfunc::max {*}[dict values $below]]) / 2.0
+                    - ([tcl::mathfunc::min {*}$others] + [tcl::mathfunc::max {*}$others]) / 2.0}]
+    if {$late > $delay / 2.0} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      utl::info FLW 939 [format "%s taken out: the %d sinks below it are %.1f ps late at mid-range, its delay %.1f ps" \
+        $name [dict size $below] $late $delay]
+      return 1
+    }
+  }
+  return 0
+}
+
+while {[remove_late_chain_buffer]} {
 }
 detailed_placement
 
@@ -83,6 +370,17 @@ estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement
+
+# hold in shift
+# func holds scan_en low by case analysis, so the scan inputs and the resets of the shift
+# paths get their hold repair with the shift constraints, and func is read back after it
+source $::env(FLOW_DIR)/modes.tcl
+read_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+read_mode func
+estimate_parasitics -placement
 check_placement -verbose
 
 # trunk rule

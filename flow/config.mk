@@ -64,7 +64,12 @@ export PUC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scan_enable.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GRT_HOLD_MARGIN = 20
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export ROUTE_HOLD_MARGIN = 7
 
 # final
 export GDS_ALLOW_EMPTY = fake.*
@@ -74,12 +79,3 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
-# closure variant: each repair in the stage that owns it, until it replaces base
-ifeq ($(FLOW_VARIANT),closure)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/closure/place.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/closure/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/closure/scan_enable.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/closure/global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/closure/route.tcl
-export ROUTE_HOLD_MARGIN = 8
-endif

@@ -48,10 +48,56 @@ proc scan_enable_level {net tile limit cell} {
   return $inserted
 }
 
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+# regions by halves of the branch buffers along the longer side, at most eight to a region
+proc scan_enable_regions {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_regions [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [scan_enable_regions [lrange $sorted $half end] $limit]]
+}
+
+proc scan_enable_members {net} {
+  set members {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend members [list $x $y $pin]
+  }
+  return $members
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set leaves [scan_enable_level $scan_enable 8.0 32 BUFx4f_ASAP7_75t_L]
 set branches [scan_enable_level $scan_enable 40.0 24 BUFx12f_ASAP7_75t_L]
-utl::info FLW 941 "scan_en tree: $leaves leaf and $branches branch buffers, [llength [$scan_enable getITerms]] loads on the port"
+
+set regions [scan_enable_regions [scan_enable_members $scan_enable] 8]
+foreach region $regions {
+  set sum_x 0
+  set sum_y 0
+  foreach member $region {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set count [llength $region]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap member $region {lindex $member 2}] \
+    -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+    -buffer_name scan_enable_region -net_name scan_enable_region
+}
+
+# root buffer at the port
+set box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap member [scan_enable_members $scan_enable] {lindex $member 2}] \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name scan_enable_root -net_name scan_enable_root
+utl::info FLW 941 "scan_en tree: $leaves leaf, $branches branch and [llength $regions] region buffers and a root buffer"
 
 detailed_placement
 source $::env(FLOW_DIR)/supplies.tcl

@@ -2,7 +2,7 @@ set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
   set platform $::env(FLOW_HOME)/platforms/asap7
 }
-set results build/flow/results/asap7/puc/base
+set results build/flow/results/asap7/puc/closure
 if {[info exists ::env(VIEW_RESULTS)]} {
   set results $::env(VIEW_RESULTS)
 }

@@ -1,4 +1,4 @@
-set variant base
+set variant closure
 if {[info exists ::env(FLOW_VARIANT)]} {
   set variant $::env(FLOW_VARIANT)
 }

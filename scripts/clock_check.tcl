@@ -9,6 +9,10 @@ set max_skew 80.0
 if {[info exists ::env(CLOCK_MAX_SKEW)]} {
   set max_skew $::env(CLOCK_MAX_SKEW)
 }
+set max_slew 100.0
+if {[info exists ::env(CLOCK_MAX_SLEW)]} {
+  set max_slew $::env(CLOCK_MAX_SLEW)
+}
 
 # one corner a run, because pin arrivals with two scenes loaded are the worst of both
 if {![info exists ::env(CLOCK_CORNER)]} {
@@ -194,6 +198,46 @@ if {$corner eq "slow"} {
     set failed 1
   }
 }
+# slew at every pin of the clock network, func and then shift; read_sdc adds to what is
+# loaded, so shift's own clocks and case analysis replace those of func
+proc clock_network_slew {mode} {
+  set worst ""
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        continue
+      }
+      incr count
+      if {$worst eq "" || $slew > [lindex $worst 1]} {
+        set worst [list [get_full_name $pin] $slew]
+      }
+    }
+  }
+  return [list $count {*}$worst]
+}
+set slews {}
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    read_sdc constraints/shift.sdc
+  }
+  lassign [clock_network_slew $mode] count pin slew
+  if {$count == 0} {
+    puts "clock_check $corner: FAIL, no slew read on the clock network in $mode"
+    set failed 1
+    continue
+  }
+  puts [format "  slew %-5s %6d pins  worst %.1f ps at %s" $mode $count $slew $pin]
+  if {$corner eq "slow" && $slew > $max_slew} {
+    puts [format "clock_check %s: FAIL, clock slew %.1f ps over %.1f ps in %s at %s" $corner $slew $max_slew $mode $pin]
+    set failed 1
+  }
+}
+
 if {$failed} {
   exit 1
 }

@@ -1,4 +1,4 @@
-set results build/flow/results/asap7/puc/base
+set results build/flow/results/asap7/puc/closure
 if {[info exists ::env(VIEW_RESULTS)]} {
   set results $::env(VIEW_RESULTS)
 }

@@ -2,11 +2,11 @@ include = "signoff/puc.limits.toml"
 design = "design.json"
 
 [vars]
-final_odb = "build/flow/results/asap7/puc/base/7_eco.odb"
-final_gds = "build/flow/results/asap7/puc/base/7_eco.gds"
+final_odb = "build/flow/results/asap7/puc/closure/7_eco.odb"
+final_gds = "build/flow/results/asap7/puc/closure/7_eco.gds"
 
 [files]
-synth = "build/flow/results/asap7/puc/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/puc/closure/1_2_yosys.v"
 odb = "$final_odb"
 gds = "$final_gds"
 
@@ -95,30 +95,30 @@ reason = "read data is loaded at the edge that raises the acknowledge and held u
 [[fault]]
 name = "clock_root_tap"
 build = "openroad -no_init -exit tests/faults/clock_root_tap.tcl"
-needs = ["build/flow/results/asap7/puc/base/7_eco.odb", "build/flow/results/asap7/puc/base/7_eco.spef"]
-command = "env CLOCK_ODB=build/flow/results/asap7/puc/base/7_eco.odb CLOCK_SPEF_SLOW=build/flow/results/asap7/puc/base/7_eco.spef CLOCK_SPEF_FAST=build/flow/results/asap7/puc/base/7_eco.spef FLOW_HOME=/opt/orfs/flow openroad -no_init -exit scripts/clock_check.tcl"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb", "build/flow/results/asap7/puc/closure/7_eco.spef"]
+command = "env CLOCK_ODB=build/flow/results/asap7/puc/closure/7_eco.odb CLOCK_SPEF_SLOW=build/flow/results/asap7/puc/closure/7_eco.spef CLOCK_SPEF_FAST=build/flow/results/asap7/puc/closure/7_eco.spef FLOW_HOME=/opt/orfs/flow openroad -no_init -exit scripts/clock_check.tcl"
 says = "clock_check slow: FAIL, skew"
 
 [[fault]]
 name = "scan_chain_break"
 build = "openroad -no_init -exit tests/faults/scan_chain_break.tcl"
-needs = ["build/flow/results/asap7/puc/base/7_eco.odb"]
-command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/base/7_eco.odb"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb"]
+command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/closure/7_eco.odb"
 says = "reaches nothing, not one scan input or scan_out"
 
 # the chain still traces, so only the shift simulation can see this one
 [[fault]]
 name = "scan_negedge_flop"
 build = "openroad -no_init -exit tests/faults/scan_negedge_flop.tcl"
-needs = ["build/flow/results/asap7/puc/base/7_eco.odb"]
-command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/base/7_eco.odb"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb"]
+command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/closure/7_eco.odb"
 says = "FAIL scan shift: 1 chains wrong"
 
 [[fault]]
 name = "slvt_swap"
 build = "openroad -no_init -exit tests/faults/slvt_swap.tcl"
-needs = ["build/flow/results/asap7/puc/base/7_eco.odb", "build/flow/results/asap7/puc/base/1_synth.odb"]
-command = "env PLACED_ODB=build/flow/results/asap7/puc/base/7_eco.odb FLOW_VARIANT=base openroad -no_init -exit scripts/check_floorplan.tcl"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb", "build/flow/results/asap7/puc/closure/1_synth.odb"]
+command = "env PLACED_ODB=build/flow/results/asap7/puc/closure/7_eco.odb FLOW_VARIANT=closure openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL: SLVT share"
 
 [[fault]]

@@ -6,7 +6,7 @@ build_dir=${SCAN_SHIFT_BUILD:-build/scan_shift}
 simulator=${SCAN_SHIFT_SIMULATOR:-icarus}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
-results=build/flow/results/asap7/puc/${FLOW_VARIANT:-base}
+results=build/flow/results/asap7/puc/${FLOW_VARIANT:-closure}
 mkdir -p "$build_dir" || exit 1
 rm -f "$build_dir"/chain_length.hex "$build_dir"/chain_inverted.hex "$build_dir"/cells.v "$build_dir"/run.log \
   "$build_dir"/scan_shift.vvp

@@ -4,7 +4,7 @@
 
 # the copy must hold its own build folder, because in the checkout build is a link to the
 # real results and this script overwrites the final database
-set results build/flow/results/asap7/puc/base
+set results build/flow/results/asap7/puc/closure
 if {[string first [file normalize [pwd]]/ [file normalize $results]] != 0} {
   puts "scan_negedge_flop: $results is outside [pwd], so nothing is written"
   exit 1
