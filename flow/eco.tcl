@@ -25,8 +25,9 @@ set ::env(PUC_SHIFT_SDC) constraints/shift.sdc
 source $::env(FLOW_DIR)/modes.tcl
 read_mode func
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# extraction drops the detailed router's patches from the wires, so the routed database's
+# own SPEF is read here, and the database is written before any extraction
+read_spef $results/6_final.spef
 
 # violating endpoints of the routed database, in both modes and at both corners
 proc violations {delay} {
@@ -126,10 +127,11 @@ if {[llength $new_cells]} {
   filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
   global_connect
   check_placement
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
 write_db $results/7_eco.odb
 write_def $results/7_eco.def
 write_verilog $results/7_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_eco.spef

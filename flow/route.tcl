@@ -23,7 +23,11 @@ foreach mode {func shift} {
 }
 read_mode func
 utl::info FLW 971 "route hold: [dict size $misses] endpoints under $margin ps"
+
+# the extraction above dropped the detailed router's patches, which another pass restores
 if {[dict size $misses] == 0} {
+  detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt
   return
 }
 

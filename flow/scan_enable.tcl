@@ -92,12 +92,28 @@ foreach region $regions {
     -buffer_name scan_enable_region -net_name scan_enable_region
 }
 
+# The root at the port cannot drive the regions across the die on one net (333 ps of slew at
+# the farthest region), so each half of the regions gets a buffer at its centre first.
+set halves [scan_enable_regions [scan_enable_members $scan_enable] 2]
+foreach half $halves {
+  set sum_x 0
+  set sum_y 0
+  foreach member $half {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set count [llength $half]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap member $half {lindex $member 2}] \
+    -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+    -buffer_name scan_enable_half -net_name scan_enable_half
+}
+
 # root buffer at the port
 set box [[$block findBTerm scan_en] getBBox]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap member [scan_enable_members $scan_enable] {lindex $member 2}] \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
   -buffer_name scan_enable_root -net_name scan_enable_root
-utl::info FLW 941 "scan_en tree: $leaves leaf, $branches branch and [llength $regions] region buffers and a root buffer"
+utl::info FLW 941 "scan_en tree: $leaves leaf, $branches branch, [llength $regions] region and [llength $halves] half buffers and a root buffer"
 
 detailed_placement
 source $::env(FLOW_DIR)/supplies.tcl
