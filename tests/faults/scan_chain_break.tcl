@@ -12,10 +12,10 @@ if {[string first [file normalize [pwd]]/ [file normalize $results]] != 0} {
 read_db $results/7_eco.odb
 set block [ord::get_db_block]
 
-# next scan flop behind a net, through buffers and inverters
+# next scan flop behind a net, through buffers, inverters and the hold cells of the scan path
 proc next_scan_flop {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach current $nets {
       foreach pin [$current getITerms] {
