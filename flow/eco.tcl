@@ -62,12 +62,13 @@ foreach mode {func shift} {
 read_mode func
 
 set channel [open $record w]
-puts $channel "eco on $results/6_final.odb, extracted parasitics, both corners"
+puts $channel "eco on $results/6_final.odb with its SPEF, both corners"
 if {[llength $lines] == 0} {
   puts $channel "no endpoint misses setup or hold in func or shift; the database is written unchanged"
 } else {
   puts $channel [join $lines "\n"]
 }
+flush $channel
 
 # a hold delay cell ahead of each missing data pin; a setup miss goes to the repairer
 set before {}
@@ -75,6 +76,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 if {[llength $lines]} {
+  # new nets get the platform's wire estimate until the block is extracted again
+  source $platform/setRC.tcl
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -clock M4-M7
   set_routing_layers -signal M2-M7
