@@ -73,15 +73,19 @@ flush $channel
 # a hold delay cell ahead of each missing data pin; a setup miss goes to the repairer
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 if {[llength $lines]} {
-  # new nets get the platform's wire estimate until the block is extracted again
+  # new nets get the platform's wire estimate until the block is extracted again, and the
+  # global router must be set up before the repairer swaps a cell (a swap calls back into it)
   source $platform/setRC.tcl
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -clock M4-M7
   set_routing_layers -signal M2-M7
-  remove_fillers
+  global_route -start_incremental
+  if {[dict size $hold]} {
+    remove_fillers
+  }
   set index 0
   dict for {pin slack} $hold {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
@@ -89,9 +93,18 @@ if {[llength $lines]} {
     puts $channel [format "HB1xp67_ASAP7_75t_L ahead of %s (hold %.1f ps)" $pin $slack]
     incr index
   }
+
+  # setup misses take threshold swaps only, which keep every cell's footprint and wires
   if {[dict size $setup]} {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 1 -sequence vt_swap -match_cell_footprint -verbose
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+        puts $channel "[dict get $before $name] swapped to [[$inst getMaster] getName] at $name"
+      }
+    }
   }
+  global_route -end_incremental -allow_congestion
 }
 
 set new_cells {}
@@ -126,7 +139,8 @@ if {[llength $new_cells]} {
   }
   global_route
   detailed_route -or_seed 7 -droute_end_iter 64 -verbose 1 -output_drc $results/7_eco_drc.rpt
-
+}
+if {[dict size $hold]} {
   filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
   global_connect
   check_placement
