@@ -104,7 +104,12 @@ if {[llength $lines]} {
       }
     }
   }
-  global_route -end_incremental -allow_congestion
+  # a swap keeps its wires; ending the incremental route would take the wires of every net
+  # it touched (six opens around two swapped cells in clean-5), so it ends only before the
+  # whole block is routed again for new cells
+  if {[dict size $hold]} {
+    global_route -end_incremental -allow_congestion
+  }
 }
 
 set new_cells {}
