@@ -75,6 +75,7 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set swaps 0
 if {[llength $lines]} {
   # new nets get the platform's wire estimate until the block is extracted again, and the
   # global router must be set up before the repairer swaps a cell (a swap calls back into it)
@@ -94,21 +95,16 @@ if {[llength $lines]} {
     incr index
   }
 
-  # setup misses take threshold swaps only, which keep every cell's footprint and wires
+  # setup misses take threshold swaps only, which keep every cell's footprint
   if {[dict size $setup]} {
     repair_timing -setup -setup_margin 1 -sequence vt_swap -match_cell_footprint -verbose
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
         puts $channel "[dict get $before $name] swapped to [[$inst getMaster] getName] at $name"
+        incr swaps
       }
     }
-  }
-  # a swap keeps its wires; ending the incremental route would take the wires of every net
-  # it touched (six opens around two swapped cells in clean-5), so it ends only before the
-  # whole block is routed again for new cells
-  if {[dict size $hold]} {
-    global_route -end_incremental -allow_congestion
   }
 }
 
@@ -122,7 +118,9 @@ puts $channel "[llength $new_cells] new cells"
 close $channel
 utl::info FLW 951 "eco: [llength $lines] violating endpoints, [llength $new_cells] new cells"
 
-if {[llength $new_cells]} {
+# a swapped cell loses the wires of its nets in the database (six opens around two swaps
+# in clean-5), so swaps are routed again like new cells
+if {[llength $new_cells] || $swaps} {
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -142,6 +140,7 @@ if {[llength $new_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental -allow_congestion
   global_route
   detailed_route -or_seed 7 -droute_end_iter 64 -verbose 1 -output_drc $results/7_eco_drc.rpt
 }
