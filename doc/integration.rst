@@ -6,36 +6,16 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification.
-
-Hand-off views
-==============
-
-The views are built from the checkout by ``make`` and are never committed. They lie under
-``build/flow/results/asap7/puc/base``.
-
-======================  ==================================  ====================================
-View                    File                                Notes
-======================  ==================================  ====================================
-layout                  ``6_final.gds``                     streamed with the platform's layer map
-final netlist           ``6_final.v``                       with scan flops, clock tree and fill
-abstract                ``puc.lef``                         pins, obstructions up to M9
-timing model            ``puc_slow.lib``, ``puc_fast.lib``  one session a corner
-parasitics              ``6_final.spef``                    sign-off writes its own per corner
-constraints             ``constraints/func.sdc``,           the block's own modes
-                        ``constraints/shift.sdc``
-======================  ==================================  ====================================
-
-Timing views are written in a session of their own for each corner, because with both
-corners loaded the fast view takes the slow clock-to-output and hides hold misses at the
-chip level. They are written from an SDC without the port driving cells, so that the
-driver's delay is not counted into every arc.
+document and the internal design in the specification. Every figure here comes from the
+release run clean-5 (commit ae3252f), unless another run is named.
 
 Outline and pins
 ================
 
-The core is 172.3 um by 114.8 um (3:2) inside a 2 um margin. The pins sit on the edges that
-face their neighbours in the slice's data flow.
+The die is 173.27 um by 116.85 um (20,247 um2), with the core of 169.18 um by 112.59 um
+(3:2) inside a 2 um margin. The abstract ``puc.lef`` is the source for the exact pin
+positions, layers and obstructions. The pins sit on the edges that face their neighbours
+in the slice's data flow.
 
 ==========  =================================================  ==============================
 Edge        Ports                                              Layer
@@ -50,47 +30,154 @@ south       ``reg_*``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,   M5
 southwest   ``clk``, 0.5 um from the west core edge             M5
 ==========  =================================================  ==============================
 
-Signals and clocks of the block use M1 to M7 only. M8 and M9 carry the block's power mesh,
-and the chip may route over the block on M8 and above only where it leaves the M9 supply
-straps free.
-
-Clock
-=====
-
-The core clock enters at the southwest corner. Inside the block the tree is balanced so that
-every register and SRAM clock pin passes one clock-gate level, with an insertion delay of at
-most 350 ps and a skew of at most 80 ps at SS, measured by ``scripts/clock_check.tcl``. The
-sibling slices share the same figure, so the chip can balance the spine to the clock pin and
-need not retime any slice. The port budgets of the SDC count from the mean clock arrival at
-the registers, so a port budget seen at the chip level is the pin budget minus that mean
-insertion delay.
-
-The configuration clock (``cfg_clk``, 5.0 ns) is asynchronous to the core clock. Only the
-register port crosses between them, and it does so through two-flop synchronizers on a
-four-phase handshake.
+Every output and every data input has a ``BUFx2`` of its own within 40 um of its pin, so the
+port's load and drive are those of that buffer. ``clk`` enters the tree's port buffer at its pin,
+``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
+directly.
+Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
+abstract obstructs M1 to M9 and the threshold-voltage layers over the whole die, apart from
+the pins, so the chip routes around the block and joins it only at its pins and M9 straps.
 
 Power
 =====
 
-VDD and VSS come in on vertical M9 straps, 1.6 um wide at a 21.6 um pitch. The chip's
-mesh must connect to every M9 strap of the block. The static IR drop target of the block
-is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins, with 1.5 mW added
-for each bank SRAM and 2.0 mW for each cluster SRAM on top of their Liberty power. The
-chip's own drop down to those pins comes on top of the block's share, so the chip budget
-must leave room for it.
+VDD and VSS come in on the block's M9 straps, which are its supply pins: eight of each, 1.6 um
+wide at a pitch of 21.6 um, VSS from x = 9.252 um and VDD from x = 12.452 um in die
+coordinates, running from y = 2.151 um to the top of the core. The table gives the grid
+inside the block, with offsets from the core's lower left corner.
 
-Power figures of the block rest on the abstract SRAM models, whose Liberty views are
-typical only, and are estimates.
+=====  ========  ========  ========  ==========================================
+Layer  Width     Pitch     Offset    Use
+=====  ========  ========  ========  ==========================================
+M9     1.6 um    21.6 um   8.0 um    supply pins, vertical, VDD and VSS alternate
+M8     1.6 um    21.6 um   4.0 um    horizontal mesh below the pins
+M7     0.544 um  21.6 um   4.0 um    vertical, down to M6
+M6     0.288 um  5.4 um    0.513 um  horizontal
+M5     0.12 um   5.4 um    0.3 um    vertical, 2.7 um over the SRAMs
+M1/M2  0.018 um  0.54 um   0         rails along the rows
+=====  ========  ========  ========  ==========================================
 
-Resets and test
-===============
+The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
+the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
+with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
+Liberty power. The block measured 1.93% (12.2 mV) in clean-5. That is the block's share only. The
+chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
+
+Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
+typical only, and the power figure (29.4 mW at SS in the workload run) is a static
+estimate from the testbench's activity.
+
+Clock
+=====
+
+The core clock enters at the southwest corner on M5. A port buffer next to the pin drives
+the tree, so the spine sees one ``BUFx12f`` input. Inside the block every register and SRAM
+clock pin passes one clock-gate level or an ungated branch balanced to it.
+
+==================================  =================  =================
+Core clock at the clk pin           SS                 FF
+==================================  =================  =================
+insertion delay, register and SRAM  234.5 to 271.2 ps  157.5 to 198.2 ps
+skew over those pins                36.7 ps            40.7 ps
+==================================  =================  =================
+
+These are the late arrivals of the rising edge with extracted parasitics, measured by
+``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
+models, which leave the driver to the chip, give 191.1 to 259.1 ps at SS and 129.6 to
+192.1 ps at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
+therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
+models with propagated clocks. OpenSTA takes a model's insertion delay out of its
+arcs when the clock is ideal, so an ideal chip clock must not be used with these models.
+All slices share the same layout and therefore the same insertion delay, so a spine that
+arrives at every ``clk`` pin within the chip's own skew budget needs no retiming of any
+slice. The port budgets of the SDC count from the mean clock arrival at the registers (a
+reference register is named in each written SDC), so a budget seen at the chip level is the
+pin budget minus that mean insertion delay.
+
+The configuration clock (``cfg_clk``, 5.0 ns) is asynchronous to the core clock. Only the
+register port crosses between them, through two-flop synchronizers on a four-phase
+handshake.
+
+Resets
+======
 
 Both resets are active low and asynchronous at the pins. Inside the block each passes a
-two-flop synchronizer on its own clock, so both clocks must run while a reset is held. The
-minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk`` cycles for
-``cfg_rst_n``.
+two-flop synchronizer on its own clock, so both clocks must run while a reset is held.
 
-Scan is full, in 15 chains on ``clk`` and one on ``cfg_clk`` (``scan_in[15]`` to
-``scan_out[15]``), shifted at 100 MHz with ``scan_mode`` and ``scan_en`` high. In
-``scan_mode`` the internal resets follow the reset pins. The chip ties ``scan_mode`` and
-``scan_en`` low in functional operation.
+==============  ===========  ======================
+Reset           Clock        Minimum length
+==============  ===========  ======================
+``rst_n``       ``clk``      8 ``clk`` cycles
+``cfg_rst_n``   ``cfg_clk``  4 ``cfg_clk`` cycles
+==============  ===========  ======================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan
+====
+
+Scan is full, in 15 chains on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on
+``cfg_clk`` (``scan_in[15]`` to ``scan_out[15]``), shifted at 100 MHz with ``scan_mode`` and
+``scan_en`` high. In ``scan_mode`` the internal resets follow the reset pins. The chip ties
+``scan_mode`` and ``scan_en`` low in functional operation. The chains hold 7,007 flops.
+``puc_scan_chains.json`` gives for each chain its scan-in and scan-out ports, its clock, its
+length, its inversion and its flops in shift order, traced from the final database.
+
+=========  =====================================================
+Mode       Constraints
+=========  =====================================================
+``func``   ``puc_func_slow.sdc``, ``puc_func_fast.sdc``
+``shift``  ``puc_shift_slow.sdc``, ``puc_shift_fast.sdc``, both clocks at 10 ns
+=========  =====================================================
+
+Hand-off views
+==============
+
+``make views`` writes every view from the final database (``7_eco.odb``, the database that
+sign-off judges) into ``build/views``. The views are never committed. Every timing view is
+written in an OpenROAD session of its own corner, because with both corners loaded the fast
+view takes the slow clock-to-output and hides hold misses at the chip level. They are
+written from an SDC without the port driving cells, so that the chip's own driver is not
+counted into every arc.
+
+==============================  ====================================================
+File                            Content
+==============================  ====================================================
+``puc.gds``                     layout, streamed from ``7_eco``
+``puc.v``                       netlist, without filler, decap and tap cells
+``puc.lef``                     abstract, pins and obstructions
+``puc.spef``                    extracted parasitics of ``7_eco``
+``puc_slow.lib``                timing model at SS, read with ``read_liberty -max``
+``puc_slow_min.lib``            early clock-to-output at SS, read with ``read_liberty -min``
+``puc_fast.lib``,               the same at FF
+``puc_fast_min.lib``
+``puc_MODE_CORNER.sdc``         the block's constraints for each mode and corner, with the
+                                port delays against a named reference register
+``puc_scan_chains.json``        scan chains in shift order
+``puc_MODE_CORNER_timing.rpt``  timing reports: groups, interfaces, clock, slew, load
+==============================  ====================================================
+
+The timing models carry the block's OCV and clock insertion delay and leave the port
+driver to the chip. Their setup and hold arcs assume the edge of a ``BUFx2_ASAP7_75t_L``
+driver at each input. A model read without its ``_min`` file gives the early clock-to-output
+up to 248 ps late.
+
+``make model-check`` places each model in a small context, with an ideal clock at the
+block's ``clk`` pin and the specification's budgets at its pins, and compares every port's
+setup, hold and clock-to-output with the flat timing of the database at the same corner. It
+allows 5 ps: 1.3 ps of OCV on the load part of the port buffer, 0.1 ps of table
+interpolation and 3.5 ps for the resistance of a port net of up to 5 fF, which a lumped
+Liberty load leaves out. ``make signoff`` runs it. It fails on a model written with the
+port driving cell counted in (464 of 684 figures over), recorded in ``runs/views_reports.rst``.
+
+Known limits
+============
+
+- Power and IR drop are estimates on the abstract SRAM views with typical-only Liberty.
+- The shift-mode reports of OpenSTA reach only the registers outside clock gates, because a
+  gate whose test enable is held at 1 passes no clock edge in OpenSTA. Sign-off times every
+  register in shift.
+- The model check compares the ``func`` mode only, and leaves out the resets, which the block
+  bounds by a maximum delay to their synchronizers while the model holds plain setup arcs.
+- DRC is judged on the windows that sign-off draws; the coverage of the draws that were run
+  is given in the README.

@@ -413,8 +413,17 @@ has the Elmore time constant r L (c L / 2 + C / 2). With the platform's clock wi
 (r = 51.4 ohm/um, c = 0.1445 fF/um) and a 10 to 90% slew of ln 9 times that constant, the
 bound is a time constant of 36.4 ps. That allows about 70 um to a branch of 10 fF and about
 26 um to one of 50 fF. After the tree is built, ``flow/clock.tcl`` moves a branch buffer
-that is off the centre of its loads to that centre where this suffices, and otherwise splits
-the loads by halves into groups that meet the bound, each with a buffer of its own.
+that is off the centre of its loads to that centre where this suffices. Otherwise it splits
+the loads by halves into groups that meet the bound and gives each group a copy of the
+branch buffer on the same input net, so that the depth of the tree stays the same. The
+port buffer keeps its place at the pin and gets a repeater halfway to its loads.
+
+Each SRAM port gate hangs on the input net of the branch buffer that drives the nearest
+ungated leaf buffer, because an ``ICGx4`` into the 25 fF pin takes about as long as a branch
+and a leaf buffer together. The builder balances the ungated register tree against the
+gated ones with a chain of delay buffers before these edits, so a chain buffer is taken out
+while the mid-range of the sinks below it lies later than that of the other sinks by more
+than half its delay.
 
 ==================================  ===================================
 Clock network figure                Limit
@@ -480,6 +489,13 @@ budget does not cover a wire from the center of the block.
 The SRAM hold time of 55 ps, against flops that launch about 65 ps after their own clock on
 an almost equal clock, needs hold buffers on most SRAM inputs at FF. They are placed in the
 channels.
+
+Hold is repaired with margins on top of the 8 ps uncertainty, so that at least 5 ps remain
+at FF in both modes for the chip's clock at the spine tap. The repair after the tree uses
+10 ps, the one at global route 20 ps, because the routed tree came out up to 40 ps faster
+than its global-route estimate, and the pass after detailed routing, on extracted wires,
+puts a delay cell ahead of every endpoint under 7 ps where setup allows. Each pass runs in
+``func`` and in ``shift``.
 
 Power grid and IR drop
 ======================
@@ -558,8 +574,17 @@ about 3,700 more, so 16 phi columns would place about 54,000 cells against the e
 47,000. A flat synthesis at 12 phi columns holds 47,760 cells, because the sort network and
 the readout shrink with the unused inputs tied to the maximum value, while the tables do not
 change. ``PHI_COLUMNS`` is therefore set to 12, the value that comes nearest 47,000 placed
-cells, and the median throughput stays at one ring a cycle. The 47,000 is an estimate of
-placed cells, not a limit, and the placed count is tracked in the README.
+cells, and the median throughput stays at one ring a cycle.
+
+The planned size is therefore corrected to the measured one: 55,499 placed cells, of
+which 44,485 are logic cells without buffers and ties, at ``PHI_COLUMNS`` = 12 in run
+``clean-5`` (the tap cells not counted). The 47,000 of the plan gave the density unit 7,000
+cells, but its table of 2,304 bits needs a load multiplexer for every bit, because ASAP7 has
+no enable flop, and two 128-to-1 read ports, one for the correction lookup and one for the
+register readback, which together brought the unit to 18,923 cells in the first synthesis. The
+hold margins of the closure flow add about 5,400 delay cells and buffers on top. The
+function is neither cut nor padded to meet the older figure, and the locked ceiling of
+94,000 cells stays a ceiling.
 
 Targets
 =======
@@ -585,7 +610,7 @@ static IR drop                         at most 3% per rail, 1.5 mW per two-port 
 ingest                                 four deposits a cycle for up to 384 cycles an event
 event rate                             one event every 506 cycles, no input stall (``input_stall_cycles`` 0)
 correction latency                     at most 7 cycles from buffer read to output register
-placed cells                           about 47,000, an estimate
+placed cells                           55,499 (``clean-5``), planned 47,000 before the first synthesis
 =====================================  ===============================================================
 
 The sign-off configuration includes the locked limits of this specification: the clocks and

@@ -56,6 +56,25 @@ release-3               release run on          +15.6      0          +1.0      
                         clean-3, PASS
 drc-draws-2             12 DRC draws on         -          -          -          -            -       0 markers
                         trunk-spacing-2, PASS
+closure-cts-trials      clock tree only,        -          -          -          -            -       see ``closure.rst``
+                        five trees
+closure-route-1         GDS, no hold pass       -          -          -13.7      0            0       ECO found 109 hold
+                        after routing                                 (FF, 109)                       misses
+route-hold-test         hold pass on the        +62.8      0          +7.0       0            0       221 delay cells,
+                        database of                                                                   routed again whole
+                        closure-route-1
+clean-4                 make signoff from a     +3.7       0          +10.4      0            0       55,489; routing,
+                        clean checkout, FAIL                                                          DRC, LVS, slew and
+                                                                                                      faults failed
+eco-fix-4               ECO and routing, DRC,   -          -          -          -            0       pass
+                        LVS on clean-4
+clean-5                 make signoff from a     +7.1       0          +10.8      0            0       55,499, 2 ECO swaps
+                        clean checkout,
+                        resumed, PASS
+release-5               release run on          +7.1       0          +10.8      0            0       55,499
+                        clean-5, PASS
+drc-draws-3             8 DRC draws on          -          -          -          -            -       0 markers, 163 of
+                        clean-5, PASS                                                                 216 windows
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -73,6 +92,18 @@ signoff`` from a clean checkout, and ``release-1`` and ``release-3`` are release
 databases of ``clean-2`` and ``clean-3``, all recorded in ``signoff_clean.rst``. The DRC
 draws and the two ``trunk-spacing`` runs are recorded in ``drc_trunk_width.rst``. The DRC
 draws check the layout only, so their timing columns are empty.
+
+The ``closure`` runs are recorded in ``closure.rst``: the clock-tree trials, the first
+routed database of the variant, whose hold figure is the worst of the 109 func misses at FF
+that its ECO found, and the hold pass after routing tried as a script on that database
+(timed there with the flow's own extraction, setup with the flow's port budgets). ``clean-4``
+and ``clean-5`` are ``make signoff`` from a clean checkout with the variant as the default,
+timed by sign-off. ``clean-4`` failed on the database that its ECO wrote after extracting
+(15,060 M2 minimum-area markers and 12,999 V1 enclosure markers, because the extraction had
+dropped the router's patches), on one scan-enable region buffer at 333 ps of slew and on
+the two chain faults, whose trace stopped after 8 cells. ``eco-fix-4`` reran the corrected
+ECO stage on the ``clean-4`` database and passed the routing, DRC and LVS checks there.
+``drc-draws-3`` and their coverage are recorded in ``drc_coverage.rst``.
 
 ``place-phi12`` is the first placement at 12 columns. It placed 3,705 fewer cells than
 ``place-density-070`` with the same flow, and its worst paths moved from the register port

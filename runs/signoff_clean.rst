@@ -122,3 +122,75 @@ The RTL compare rests on random simulation for one of its 22,612 points
 ``scan_en`` and ``scan_mode`` at 0. Power and IR drop are estimates, because the SRAM views
 are typical only, and IR drop is static with the supply taken as ideal at the block's M9
 pins.
+
+Closure runs (clean-4, clean-5)
+===============================
+
+``clean-4`` was made at commit ``38bb465``, the first with the ``closure`` flow as the
+default. Its flow met the block's own targets before the ECO stage, and the ECO stage found
+no violating endpoint, but sign-off failed::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst scan_enable_region10210/A 0.3333 ns (at most 0.32)
+    FAIL  routing      5 of 18 items passed
+            fail rules/Min_Area/M2: 15060 in .../routing/violations.txt
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          2 of 7 items passed
+            fail rule/V1.M2.EN.2: 12999 of 'enclosure of V1 by M2 on one side : 5nm'
+    ERROR faults       4 of 6 items passed
+            error scan_chain_break: the fault's build failed ... chain 7 ends before flop 1
+
+The ECO stage had extracted the routed database before writing it, which dropped the
+router's patches, and the same 13 patch shapes were then missing from the GDS (lvs and drc
+``gds/wires``). The root buffer of the scan enable drove its four region buffers across the
+die on one net. The two chain faults traced at most 8 cells between flops, and the shift
+hold repair had put more behind the scan inputs. The ECO stage now reads the routed
+database's own SPEF and extracts only after writing (``eco-fix-4`` passed routing, DRC and
+LVS on the ``clean-4`` database with it), the scan enable has a buffer for each half of its
+regions, and the faults trace up to 64 cells.
+
+``clean-5`` was made at commit ``b2a4830`` with these fixes, from a fresh clone with an
+empty build folder. Synthesis, floorplan, placement, the tree, global route and the route
+stage with its hold pass ran in 54 minutes, and the routed database met the block's own
+targets. Its ECO stage found one endpoint under 0 (setup -0.6 ps at SS on
+``u_ingest1.queue_q[106]`` from ``dep1_valid``) and stopped three times on its own faults:
+
+- RSZ-0089: the stage read the SPEF and had no wire estimate for the edits (``5b1f5f1``);
+- a crash in the global router's callback when the repairer swapped a cell, because the
+  router was not set up (``a45ac9f``);
+- six opens around the two swapped cells, because a swap drops the wires of its cell's nets
+  (``e8bc372`` and ``ae3252f``: swaps are now routed again whole, like new cells).
+
+After each fix, ``make signoff`` ran again in the same clone. The flow stages were up to
+date, so only the ECO stage, its GDS, the views and the checks ran again. The last of these
+runs, at ``ae3252f``, is the one that the figures of ``clean-5`` come from:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 115 s
+    PASS  slack        36 of 36 items passed, 124 s
+    PASS  routing      6 of 6 items passed, 450 s
+    PASS  clocks       16 of 16 items passed, 516 s
+    PASS  drc          3 of 3 items passed, 545 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 154 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS scan shift
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+The clock check gave 234.5 to 271.2 ps of insertion and 36.7 ps of skew at SS (40.7 ps at
+FF) and a worst clock-network slew of 79.0 ps, the floorplan check an SLVT share of 8.3% of
+55,499 cells, and the model check a worst difference of 4.4 ps against its 5 ps tolerance.
+Sign-off recorded the figures in ``runs/signoff.csv``: setup +7.1 ps at SS and hold +10.8 ps
+at FF, in both modes.
+
+The release run on the same database (``release-5``, ``signoff run signoff/puc.toml
+--release -j 8``) passed::
+
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels

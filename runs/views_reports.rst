@@ -2,6 +2,68 @@
 Hand-off views of the final database
 =====================================
 
+Release database (clean-5)
+==========================
+
+``make views`` in ``clean-5`` wrote every view from
+``build/flow/results/asap7/puc/closure/7_eco.odb`` and its SPEF into ``build/views``, and
+``make signoff`` ran ``make model-check`` on them. The summary lines of the four timing
+reports, and the worst paths of the forwarding-loop groups:
+
+==========  ======  =========  ==========  ===============  ===============
+Mode        Corner  Setup WNS  Hold WNS    forwarding_loop  forwarding_read
+                                           (setup, hold)    (setup, hold)
+==========  ======  =========  ==========  ===============  ===============
+func        SS      +7.1 ps    +28.7 ps    +209.6, +44.0    +35.0, +183.7
+func        FF      +206.5 ps  +10.8 ps    +493.2, +16.5    +300.1, +165.6
+shift       SS      +690.2 ps  +36.7 ps    (func only)      (func only)
+shift       FF      +786.3 ps  +13.4 ps    (func only)      (func only)
+==========  ======  =========  ==========  ===============  ===============
+
+From ``puc_func_slow_timing.rpt``::
+
+  Startpoint: u_acc1.u_bank1.u_macro
+  Endpoint: u_acc1.forward_word_q[32]$_DFF_P_
+                        252.5  252.5   clock network delay (propagated)
+                  53.6    0.0  252.5 ^ u_acc1.u_bank1.u_macro/rclk (fakeregfile_128x64)
+       2    3.5    8.3  239.8  492.3 v u_acc1.u_bank1.u_macro/rdata_out[1] (fakeregfile_128x64)
+                              1024.4   data arrival time
+                        201.7 1090.7   clock network delay (propagated)
+                                35.0   slack (MET)
+
+The model check on these views::
+
+  model_check slow: 1163 constraints of the flat session kept, 17 on inner objects left out
+    class          figure                 model-flat  worst port
+    clusters in    setup                      -1.9 ps  cin_data[18]
+    clusters in    hold                       +3.3 ps  cin_data[18]
+    clusters in    late clock-to-output       +3.0 ps  cin_ready
+    clusters in    early clock-to-output      -0.5 ps  cin_ready
+    clusters out   late clock-to-output       +4.4 ps  cout_data[27]
+    clusters out   early clock-to-output      -1.4 ps  cout_data[27]
+    deposits       setup                      -0.5 ps  dep3_data[21]
+    deposits       hold                       +1.6 ps  dep3_data[21]
+    deposits       late clock-to-output       +3.3 ps  dep1_ready
+    deposits       early clock-to-output      -0.6 ps  dep1_ready
+    register port  setup                      +0.1 ps  reg_req
+    register port  hold                       +0.9 ps  reg_addr[5]
+    register port  late clock-to-output       +3.7 ps  reg_rdata[30]
+    register port  early clock-to-output      -0.7 ps  reg_rdata[30]
+    scan           setup                      +0.1 ps  scan_in[7]
+    scan           hold                       +0.8 ps  scan_in[6]
+    scan           late clock-to-output       +2.7 ps  scan_out[5]
+    scan           early clock-to-output      +0.8 ps  scan_out[11]
+    not compared: cfg_clk, cfg_rst_n, clk, rst_n, scan_en, scan_mode
+    insertion delay at clk in the model: 191.1 to 259.1 ps (rising edge)
+    insertion delay at cfg_clk in the model: 37.0 to 46.6 ps (rising edge)
+  model_check slow: PASS, 684 figures within 5.0 ps
+
+The sections below record the first build of the views, on the ``clean-3`` database, where
+the check was written and shown to fail.
+
+First views (clean-3 database)
+==============================
+
 The views, reports and checks below come from ``build/flow/results/asap7/puc/base/7_eco.odb``
 with its extracted parasitics ``7_eco.spef``. The reports repeat the sign-off figures of
 ``clean-3`` on that database (setup +15.6 ps at SS, hold +1.0 ps at FF). ``make views``

@@ -1,0 +1,93 @@
+============================
+DRC draws and their coverage
+============================
+
+Sign-off's drc check runs the kit's KLayout deck on 44 of the die's 216 windows in a run,
+and ``--seed N`` draws other windows. ``scripts/drc_coverage.py`` (run with ``$PYTHON_EXE``)
+reads the window layouts that each run leaves in its ``drc`` folder, names the grid cell
+that each one covers, and counts the cells that a set of runs reaches together.
+
+Counting
+========
+
+The grid is taken from the die shape (layer 235/0) in the window layouts, 173.271 um by
+116.853 um. Windows of nominally 10 um split it into 18 columns and 12 rows, so each cell is
+9.626 um by 9.738 um, and the script checks the 216 against the run's own note. Cells are
+named xCyR, with x0y0 at the southwest corner. A window layout holds the whole die shape and
+whole cells and wires that touch the window, so its bounding box is always the full die.
+Its routing vias (V1 to V8) lie within about 0.6 um of the cell, and their bounding box is
+matched to the one cell that holds it with 1.0 um to spare. Neighbouring windows overlap by
+about 1.2 um. The script fails on a missing folder, a folder without windows, an unreadable
+window layout, a window that fits no cell or several, an unparsed marker line, or a marker
+count that disagrees with the run's report. It was seen to fail on each of these, and with
+``--require-all`` on a set of draws that misses a cell.
+
+How a draw depends on the seed
+==============================
+
+These draws were made on the ``clean-3`` layout and on an earlier ECO database of the same
+die, most of them stopped once their window layouts were written, so they count windows but
+judge nothing.
+
+- The same seed gives the same windows on the same layout. The default draw equals
+  ``--seed 0``.
+- On the other layout, seed 2 and the default drew the same windows in another order.
+- The draw is weighted by the logic in each window: over 161 draws, how often a window was
+  drawn followed its logic cell area (correlation 0.92). The 30 windows without logic
+  cells, under the SRAMs or outside the rows, were drawn about 0.0075 times a draw each.
+
+=========================================  ================
+Draws on the ``clean-3`` layout            Windows reached
+=========================================  ================
+default and seeds 2 to 11 (full runs)      152
+default and seeds 1 to 60 (windows only)   189
+default and seeds 1 to 160 (windows only)  203
+=========================================  ================
+
+After 161 draws, 13 windows had not been drawn: x2y2, x0y3, x1y3, x17y3, x1y4, x4y4, x4y5,
+x4y6, x0y7, x17y7, x0y8, x17y8 and x17y11, under the cluster SRAMs and along the west and
+east edge columns. A model of the weights gives each of them 0.002 to 0.006 a draw, so
+reaching them would take some 400 to 1,000 further draws, which were not run. The default
+draw and 29 seeds reach the other 203 windows (7, 13, 20, 22, 31, 40, 43, 45, 54, 55, 59,
+62, 66, 73, 96, 98, 101, 105, 106, 109, 113, 126, 128, 133, 143, 144, 145, 151 and 158).
+
+Draws on the final layout
+=========================
+
+Run ``drc-draws-3``: the default draw of ``clean-5``'s own sign-off run and eight seeded
+draws on the same database (``signoff run signoff/puc.toml --only drc --seed N --out
+build/signoff/drc-seedN -j 3``, three or two side by side), for the seeds that added the
+most windows on the earlier layout, in that order. Every draw passed with 0 judged
+markers. The same seeds drew other windows here than on the earlier layout, since the
+weights follow the logic, so the covering set found there does not carry over. Counted
+with ``$PYTHON_EXE scripts/drc_coverage.py --gds .../7_eco.gds build/signoff/puc
+build/signoff/drc-seed{7,13,20,31,22,45,40,55}``::
+
+    build/signoff/puc  seed -  layout 7bf912d09df2  windows 44  new 44
+      markers 19189  judged 0  stock 19189  failed rules none
+    build/signoff/drc-seed7  seed 7  layout 7bf912d09df2  windows 44  new 35
+      markers 18703  judged 0  stock 18703  failed rules none
+    build/signoff/drc-seed13  seed 13  layout 7bf912d09df2  windows 44  new 19
+      markers 19178  judged 0  stock 19178  failed rules none
+    build/signoff/drc-seed20  seed 20  layout 7bf912d09df2  windows 44  new 15
+      markers 18747  judged 0  stock 18747  failed rules none
+    build/signoff/drc-seed31  seed 31  layout 7bf912d09df2  windows 44  new 15
+      markers 18538  judged 0  stock 18538  failed rules none
+    build/signoff/drc-seed22  seed 22  layout 7bf912d09df2  windows 44  new 6
+      markers 19509  judged 0  stock 19509  failed rules none
+    build/signoff/drc-seed45  seed 45  layout 7bf912d09df2  windows 44  new 12
+      markers 19008  judged 0  stock 19008  failed rules none
+    build/signoff/drc-seed40  seed 40  layout 7bf912d09df2  windows 44  new 9
+      markers 18206  judged 0  stock 18206  failed rules none
+    build/signoff/drc-seed55  seed 55  layout 7bf912d09df2  windows 44  new 8
+      markers 17490  judged 0  stock 17490  failed rules none
+    grid 18 x 12 cells of 9.626 x 9.738 um over a die of 173.271 x 116.853 um
+    coverage 163 of 216 windows in 9 draws
+    never reached (53): x16y0 x17y0 x0y2 x2y2 x0y3 x1y3 x2y3 x4y3 x17y3 x1y4 x4y4 x1y5 x4y5 x15y5 x0y6 x1y6 x4y6 x6y6 x12y6 x17y6 x0y7 x3y7 x4y7 x5y7 x16y7 x17y7 x0y8 x3y8 x4y8 x5y8 x14y8 x17y8 x0y9 x5y9 x7y9 x8y9 x12y9 x14y9 x17y9 x0y10 x5y10 x9y10 x12y10 x14y10 x17y10 x0y11 x1y11 x5y11 x8y11 x9y11 x12y11 x16y11 x17y11
+
+The nine draws reached 163 of the 216 windows. The 53 windows that they missed lie mostly
+over the SRAMs (the bank pairs in the north rows and the cluster pair in the west) and along
+the west and east edge columns, where there is little logic. Further draws were not run for want of time, so
+DRC over the whole die has not been shown by sign-off's deck. The detailed router's own
+rule check reported 0 violations over the whole die in the route stage and in the ECO
+stage.
