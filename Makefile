@@ -142,6 +142,26 @@ $(VIEWS_DIR)/puc_scan_chains.json:
 model-check:
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh
 
+# the model check on two bad views (port driving cells counted in; both corners loaded),
+# which it has to fail; it reads the flat figures that make model-check writes
+.PHONY: bad-views
+bad-views:
+	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/bad_view.sh driver
+	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/bad_view.sh corners
+
+# the ECO stage's hold branch on a copy of the routed database, with raised hold uncertainty
+# (about 20 minutes; not part of make signoff)
+.PHONY: eco-hold-test
+eco-hold-test: $(RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) tests/eco_hold/run.sh $(CURDIR)/$(RESULTS)
+
+# the flow's KLayout deck on clips of the final GDS's windows that none of sign-off's drc
+# draws reached (the default draw in build/signoff/puc and seeded draws in
+# build/signoff/drc-seed*); judged against the rules that the draws leave unjudged
+.PHONY: drc-full
+drc-full:
+	FLOW_HOME=$(FLOW_HOME) scripts/drc_full.sh $(RESULTS)/7_eco.gds build/signoff/puc $(wildcard build/signoff/drc-seed*)
+
 # full sign-off: every stage to GDS, the sign-off command and the project's own checks;
 # every check runs, and the target fails if any of them failed
 FINAL_ODB = $(RESULTS)/7_eco.odb
@@ -168,6 +188,7 @@ ECO_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(LOGS)
 	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit flow/eco.tcl
+	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco_left.log -exit flow/eco_left.tcl
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/7_eco.def \
 		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
 		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \

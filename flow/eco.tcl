@@ -70,15 +70,17 @@ if {[llength $lines] == 0} {
 }
 flush $channel
 
-# a hold delay cell ahead of each missing data pin; a setup miss goes to the repairer
+# a delay cell ahead of each missing data pin, where its setup slack allows; a setup miss
+# goes to the repairer
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set swaps 0
+set swapped {}
 if {[llength $lines]} {
   # new nets get the platform's wire estimate until the block is extracted again, and the
-  # global router must be set up before the repairer swaps a cell (a swap calls back into it)
+  # global router must be set up before the repairer swaps a cell (a swap calls back into it);
+  # the incremental route takes the nets that the edits touch, and only those
   source $platform/setRC.tcl
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -clock M4-M7
@@ -87,24 +89,78 @@ if {[llength $lines]} {
   if {[dict size $hold]} {
     remove_fillers
   }
-  set index 0
-  dict for {pin slack} $hold {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_$index -net_name eco_hold_$index
-    puts $channel [format "HB1xp67_ASAP7_75t_L ahead of %s (hold %.1f ps)" $pin $slack]
-    incr index
-  }
-
-  # setup misses take threshold swaps only, which keep every cell's footprint
+  # setup misses take threshold swaps only, which keep every cell's footprint; they go first,
+  # so that the delay cells are timed with the swaps in
   if {[dict size $setup]} {
     repair_timing -setup -setup_margin 1 -sequence vt_swap -match_cell_footprint -verbose
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
         puts $channel "[dict get $before $name] swapped to [[$inst getMaster] getName] at $name"
-        incr swaps
+        lappend swapped $inst
       }
     }
+  }
+
+  # Each hold miss takes the first cell of the list that gives the pin hold_keep of hold
+  # slack and leaves it setup_keep of setup slack in func, both as timed in this session with
+  # the routed wires of every other net (shift setup has over 600 ps to spare). The hold gain
+  # of a cell is timed in func and taken for the pin's worst miss in either mode. Timed so,
+  # the gain was up to 10.3 ps (mean 3.1 ps) more than on the extracted wires after the route
+  # in eco-hold-test-3, most on the cluster SRAM write data pins, hence hold_keep. A pin that
+  # no cell mends keeps its miss, and the record lists the cells tried.
+  set candidates {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set setup_keep 5
+  set hold_keep 11
+  set index 0
+  dict for {pin slack} $hold {
+    set hold_before [get_property [get_pins $pin] slack_min]
+    set name eco_hold_$index
+    incr index
+    set placed ""
+    set kept ""
+    set tried {}
+    foreach cell $candidates {
+      if {$placed eq ""} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+        # the cell is found as the driver of the pin, since insert_buffer may add to the names
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+          set instance [get_cells -of_objects $driver]
+          if {[get_property $instance ref_name] eq $cell} {
+            set placed [get_full_name $instance]
+          }
+        }
+        if {$placed eq "" || [$block findInst $placed] eq "NULL"} {
+          error "eco: the $cell ahead of $pin is not found"
+        }
+      } else {
+        replace_cell $placed $cell
+      }
+      set gain [expr {[get_property [get_pins $pin] slack_min] - $hold_before}]
+      set setup_after [get_property [get_pins $pin] slack_max]
+      lappend tried [format "%s hold %+.1f setup %.1f" $cell [expr {$slack + $gain}] $setup_after]
+      if {$setup_after < $setup_keep} {
+        break
+      }
+      if {$slack + $gain >= $hold_keep} {
+        set kept $cell
+        break
+      }
+    }
+    if {$kept eq ""} {
+      # remove_buffers strips every buffer when its argument matches none, so the name is
+      # checked first
+      if {[$block findInst $placed] eq "NULL"} {
+        error "eco: $placed is not in the block"
+      }
+      remove_buffers $placed
+      puts $channel [format "no delay cell ahead of %s (hold %.1f ps): %s" $pin $slack [join $tried {; }]]
+      flush $channel
+      continue
+    }
+    puts $channel [format "%s ahead of %s (hold %.1f ps; with it hold %+.1f ps, setup %.1f ps)" \
+                     $kept $pin $slack [expr {$slack + $gain}] $setup_after]
+    flush $channel
   }
 }
 
@@ -115,12 +171,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts $channel "[llength $new_cells] new cells"
-close $channel
+flush $channel
 utl::info FLW 951 "eco: [llength $lines] violating endpoints, [llength $new_cells] new cells"
 
-# a swapped cell loses the wires of its nets in the database (six opens around two swaps
-# in clean-5), so swaps are routed again like new cells
-if {[llength $new_cells] || $swaps} {
+# Only the new cells move, and only the nets of new and swapped cells are routed again
+# (a swapped cell loses the wires of its nets, six opens in clean-5): every other wire
+# stays, so that the hold and setup slack of untouched paths stays as extracted. A whole
+# new route moved the hold slack of untouched endpoints by up to 7 ps (eco-hold-test-1).
+if {[llength $new_cells] || [llength $swapped]} {
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -134,16 +192,26 @@ if {[llength $new_cells] || $swaps} {
   }
   global_connect
 
-  # the block is routed again whole, as after the route stage's hold cells
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set touched {}
+  foreach inst [concat $new_cells $swapped] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 952 "eco: [dict size $touched] nets routed again"
+  puts $channel "[dict size $touched] nets routed again, every other wire kept"
   global_route -end_incremental -allow_congestion
-  global_route
   detailed_route -or_seed 7 -droute_end_iter 64 -verbose 1 -output_drc $results/7_eco_drc.rpt
 }
+close $channel
 if {[dict size $hold]} {
   filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
   global_connect
@@ -156,3 +224,4 @@ write_verilog $results/7_eco.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_eco.spef
+

@@ -58,6 +58,35 @@ The model check on these views::
     insertion delay at cfg_clk in the model: 37.0 to 46.6 ps (rising edge)
   model_check slow: PASS, 684 figures within 5.0 ps
 
+Bad views on the clean-5 database
+---------------------------------
+
+``make bad-views`` writes two bad views from the ``clean-5`` database and runs the model
+check on each against the flat figures of ``make model-check``; ``bad_view.sh`` passes only
+when the check fails on its figures. The slow view with the port driving cells counted in
+(``bad_view.sh driver``, ``flow/views.tcl`` without ``::hand_off_view``)::
+
+  model_check slow: FAIL, 458 of 684 figures over 5.0 ps
+  bad_view: the check fails on the slow view with the port driving cells counted in
+
+The fast view written with both corners' libraries loaded in its session
+(``bad_view.sh corners``: ``flow/views.tcl`` with the libraries of both corners read by
+``define_corners slow fast`` and the model written with ``write_timing_model -scene fast``,
+as the flow's abstract step writes it)::
+
+    deposits       setup                     -16.2 ps  dep1_data[17]
+    deposits       late clock-to-output     -204.1 ps  dep1_ready
+    clusters in    setup                     -19.5 ps  cin_data[15]
+    clusters out   late clock-to-output     -180.5 ps  cout_valid
+  model_check fast: dep0_ready late clock-to-output differs by -204.0 ps (flat 85.5, model -118.5)
+  model_check fast: FAIL, 494 of 684 figures over 5.0 ps
+  bad_view: the check fails on the fast view written with both corners loaded
+
+In that view clock-to-output is off by up to 204 ps and setup by up to 19.5 ps. How the
+two corners mix inside the session (the written model, or the session's port figures from
+which ``flow/views.tcl`` takes each arc's OCV shift) was not traced. The release views are
+written one corner a session.
+
 The sections below record the first build of the views, on the ``clean-3`` database, where
 the check was written and shown to fail.
 

@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Markers of the flow's KLayout deck on clips of the final GDS, read against sign-off's draws.
+
+Sign-off's drc runs the same deck on a draw of the die's 10 um windows and judges only the
+rules that stock blocks do not break. This check stands in for the windows that no draw
+reached. scripts/drc_full.sh clips those windows with a halo (drc_windows.py) and runs the
+deck on each clip; this script counts the markers whose centre lies in the window itself
+(markers that a clip edge makes lie in the halo), and fails on any rule with markers that
+sign-off's draws of the same GDS did not show and leave unjudged, that is any rule that a
+draw would have judged. It fails as well where a draw failed or judged a marker, where a
+clip has no complete report, or where a report cannot be read whole.
+
+It does not judge the stock rules: their markers are counted by rule, and nothing more.
+"""
+import argparse
+import json
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import drc_coverage  # noqa: E402
+
+NUMBER = r"-?[0-9]+(?:\.[0-9]+)?(?:e-?[0-9]+)?"
+POINT = re.compile(rf"({NUMBER}),({NUMBER})")
+VALUE_KINDS = ("polygon", "edge-pair", "edge", "box")
+
+
+class FullError(Exception):
+    pass
+
+
+def read_markers(path, window):
+    """Rule of each marker whose centre lies in the window (left, bottom, right, top, um)."""
+    try:
+        tree = ElementTree.parse(path)
+    except (OSError, ElementTree.ParseError) as error:
+        raise FullError(f"{path}: cannot be read ({error})")
+    root = tree.getroot()
+    if root.tag != "report-database":
+        raise FullError(f"{path}: not a report database")
+    # a category is named by its rule; the deck writes M1.S.2 under a blank name, with the
+    # rule at the head of its description
+    names = {}
+    for element in root.iterfind("categories/category"):
+        name = element.findtext("name") or ""
+        rule = name.strip() or (element.findtext("description") or "").split(":", 1)[0].strip()
+        if not rule:
+            raise FullError(f"{path}: a category has neither a name nor a rule in its description")
+        names[name] = rule
+    rules = sorted(set(names.values()))
+    if not rules:
+        raise FullError(f"{path}: no rule categories, so the deck did not run")
+    markers = []
+    for number, item in enumerate(root.iterfind("items/item"), 1):
+        category = (item.findtext("category") or "")[1:-1]
+        if category not in names:
+            raise FullError(f"{path}: item {number} has the unknown category {category!r}")
+        rule = names[category]
+        values = [value.text or "" for value in item.iterfind("values/value")]
+        if not values:
+            raise FullError(f"{path}: item {number} ({rule}) has no shape")
+        xs, ys = [], []
+        for value in values:
+            kind = value.split(":", 1)[0]
+            if kind not in VALUE_KINDS:
+                raise FullError(f"{path}: item {number} ({rule}): unparsed value {value[:60]!r}")
+            for x, y in POINT.findall(value):
+                xs.append(float(x))
+                ys.append(float(y))
+        if not xs:
+            raise FullError(f"{path}: item {number} ({rule}): no coordinates in {values[0][:60]!r}")
+        centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        left, bottom, right, top = window
+        if left <= centre[0] < right and bottom <= centre[1] < top:
+            markers.append(rule)
+    return rules, markers
+
+
+def read_die(gds):
+    import klayout.db as db
+
+    layout = db.Layout()
+    try:
+        layout.read(str(gds))
+    except Exception as error:
+        raise FullError(f"{gds}: cannot be read ({str(error).splitlines()[0]})")
+    tops = list(layout.top_cells())
+    if len(tops) != 1:
+        raise FullError(f"{gds}: {len(tops)} top cells")
+    index = layout.find_layer(*drc_coverage.DIEAREA)
+    box = db.Region(tops[0].begin_shapes_rec(index)).bbox() if index is not None else db.Box()
+    if box.empty():
+        raise FullError(f"{gds}: no die area shape")
+    dbu = layout.dbu
+    return (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--windows", type=Path, required=True,
+                        help="folder of drc_windows.py with a report WINDOW.lyrdb and log WINDOW.log for each clip")
+    parser.add_argument("--gds", type=Path, required=True, help="the GDS that the clips and the draws come from")
+    parser.add_argument("folders", nargs="+", type=Path, help="signoff output folders of drc draws")
+    arguments = parser.parse_args()
+
+    try:
+        die = read_die(arguments.gds)
+        grid = drc_coverage.Grid(die)
+        digest = drc_coverage.gds_digest(arguments.gds)
+        listing = arguments.windows / "windows.json"
+        try:
+            clips = json.loads(listing.read_text())
+        except (OSError, ValueError) as error:
+            raise FullError(f"{listing}: cannot be read ({error})")
+        if clips.get("digest") != digest:
+            raise FullError(f"{listing}: the clips come from another GDS")
+        if not clips.get("windows"):
+            raise FullError(f"{listing}: no clip")
+
+        # rules that the draws showed and left unjudged, and the windows they reached
+        unjudged = Counter()
+        reached = set()
+        options = argparse.Namespace(windows_only=False)
+        for folder in arguments.folders:
+            result = drc_coverage.survey(folder, options, {"grid": grid}, digest)
+            by_rule, total, judged, failed_rules = result["markers"]
+            report, drc = drc_coverage.read_report(folder)
+            if drc.get("status") != "pass" or judged or failed_rules:
+                raise FullError(f"{folder}: the draw did not pass (status {drc.get('status')}, "
+                                f"{judged} judged markers)")
+            unjudged.update(by_rule)
+            reached.update(drc_coverage.cell_name(cell) for cell in result["cells"])
+
+        # every window that no draw reached needs its clip
+        names = {drc_coverage.cell_name((column, row)) for row in range(grid.rows) for column in range(grid.columns)}
+        missing = sorted(names - reached - set(clips["windows"]))
+        if missing:
+            raise FullError(f"no clip for the windows {' '.join(missing)}, which no draw reached")
+
+        by_rule = Counter()
+        windows_with = Counter()
+        rule_count = None
+        for name, clip in sorted(clips["windows"].items()):
+            log = arguments.windows / f"{name}.log"
+            if not log.exists() or "Total elapsed" not in log.read_text():
+                raise FullError(f"{log}: missing, or the deck did not end")
+            rules, markers = read_markers(arguments.windows / f"{name}.lyrdb", clip["window_um"])
+            if rule_count is None:
+                rule_count = len(rules)
+            elif len(rules) != rule_count:
+                raise FullError(f"{name}: {len(rules)} rules, where other clips have {rule_count}")
+            by_rule.update(markers)
+            windows_with.update(set(markers))
+    except (FullError, drc_coverage.CoverageError, OSError) as error:
+        print(f"drc_full: FAIL {error}")
+        return 1
+
+    unreached = len(names - reached)
+    print(f"drc_full: the deck ran {rule_count} rules on {len(clips['windows'])} clips with a halo of "
+          f"{clips['halo_um']} um, {unreached} of them windows that no draw reached")
+    print(f"drc_full: {len(arguments.folders)} draws reached {len(reached)} of {grid.size} windows, "
+          f"and left {len(unjudged)} rules unjudged")
+    print(f"  {'rule':<22} {'markers':>8} {'windows':>8}  draws")
+    failed = []
+    for rule in sorted(by_rule):
+        seen = rule in unjudged
+        print(f"  {rule:<22} {by_rule[rule]:>8} {windows_with[rule]:>8}  "
+              f"{'left unjudged' if seen else 'NOT SEEN: a draw would judge it'}")
+        if not seen:
+            failed.append(rule)
+    print(f"drc_full: {sum(by_rule.values())} markers in the clipped windows")
+    if failed:
+        print(f"drc_full: FAIL, markers of {', '.join(failed)} beyond the rules that the draws left unjudged")
+        return 1
+    print("drc_full: PASS, every marker in the clipped windows is of a rule that the draws left unjudged")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

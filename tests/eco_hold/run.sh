@@ -1,0 +1,96 @@
+#!/bin/bash
+# The ECO stage's hold branch on a copy of the routed database (make eco-hold-test).
+#
+# The flow's own runs leave no hold miss for the ECO stage, so its hold branch is driven
+# here with hold uncertainty raised from 8 to 24 ps in copies of both mode constraints:
+# every endpoint with less than 16 ps of hold slack then misses. flow/eco.tcl runs
+# unchanged on a copy of the routed database and its SPEF, in a scratch folder whose
+# constraints/ holds the raised copies.
+#
+# Passes when
+#  - the check (check.tcl) fails on the routed database as read with the raised
+#    constraints, so the input has hold misses and the check can fail;
+#  - the ECO record lists hold misses, and a delay cell for each or the setup slack that
+#    kept it out;
+#  - the detailed router reports no violation after the ECO's route;
+#  - the check passes on the ECO database with its new SPEF: no setup miss, and no hold
+#    miss other than those that the record leaves for want of setup slack, in func or
+#    shift at either corner under the raised constraints, and every delay cell that the
+#    record lists placed and routed. The misses left are printed.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+results=${1:-$root/build/flow/results/asap7/puc/closure}
+work=$root/build/tests/eco_hold
+raise=24
+
+for file in 6_final.odb 6_final.spef; do
+  if [ ! -s "$results/$file" ]; then
+    echo "eco-hold-test: FAIL, $results/$file is missing"
+    exit 1
+  fi
+done
+for tool in openroad; do
+  command -v $tool > /dev/null || { echo "eco-hold-test: FAIL, $tool not found"; exit 1; }
+done
+
+rm -rf "$work"
+mkdir -p "$work/results" "$work/constraints"
+cp "$results/6_final.odb" "$results/6_final.spef" "$work/results/"
+for mode in func shift; do
+  if ! grep -q '^set_clock_uncertainty -hold 8 \[all_clocks\]$' "$root/constraints/$mode.sdc"; then
+    echo "eco-hold-test: FAIL, constraints/$mode.sdc has no hold uncertainty of 8 to raise"
+    exit 1
+  fi
+  sed "s/^set_clock_uncertainty -hold 8 \[all_clocks\]$/set_clock_uncertainty -hold $raise [all_clocks]/" \
+    "$root/constraints/$mode.sdc" > "$work/constraints/$mode.sdc"
+done
+
+check() {  # database spef expected-cells log
+  CHECK_ODB=$1 CHECK_SPEF=$2 CHECK_HOLD_CELLS=$3 CHECK_SDC_DIR=$work/constraints \
+    FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
+    openroad -no_init -threads 4 -exit "$root/tests/eco_hold/check.tcl" > "$4" 2>&1
+}
+
+# the input must fail the check
+check "$work/results/6_final.odb" "$work/results/6_final.spef" any "$work/check_before.log"
+status=$?
+grep '^check:.*worst\|^check: FAIL' "$work/check_before.log"
+if [ $status -ne 1 ] || ! grep -q '^check: FAIL' "$work/check_before.log"; then
+  echo "eco-hold-test: FAIL, the raised constraints give the routed database no miss (or the check did not run)"
+  exit 1
+fi
+
+(cd "$work" && ECO_RESULTS=$work/results FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
+  openroad -no_init -threads 8 -log "$work/eco.log" -exit "$root/flow/eco.tcl" > "$work/eco.out" 2>&1 && \
+  ECO_RESULTS=$work/results FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
+  openroad -no_init -threads 8 -log "$work/eco_left.log" -exit "$root/flow/eco_left.tcl" >> "$work/eco.out" 2>&1)
+status=$?
+record=$work/results/7_eco_changes.txt
+if [ $status -ne 0 ] || [ ! -s "$work/results/7_eco.odb" ] || [ ! -s "$work/results/7_eco.spef" ] || [ ! -s "$record" ]; then
+  echo "eco-hold-test: FAIL, the ECO stage stopped (exit $status, log $work/eco.out)"
+  exit 1
+fi
+misses=$(awk '$1 == "hold" {print $NF}' "$record" | sort -u | wc -l)
+cells=$(grep -c -E '^(BUFx2_ASAP7_75t_L|HB[1-4]xp67_ASAP7_75t_L) ahead of ' "$record")
+skipped=$(grep -c '^no delay cell ahead of ' "$record")
+echo "eco-hold-test: record lists $misses hold endpoints, $cells delay cells and $skipped left for want of setup slack"
+grep '^left \|^after the ECO\|nets routed again' "$record" | head -20
+if [ "$misses" -eq 0 ] || [ "$cells" -eq 0 ] || [ $((cells + skipped)) -ne "$misses" ]; then
+  echo "eco-hold-test: FAIL, the record does not account for each hold miss"
+  exit 1
+fi
+if [ ! -e "$work/results/7_eco_drc.rpt" ] || [ -s "$work/results/7_eco_drc.rpt" ]; then
+  echo "eco-hold-test: FAIL, the router's report is missing or lists violations"
+  exit 1
+fi
+
+# the pins that the record leaves with their miss, for want of setup slack
+sed -n 's/^no delay cell ahead of \([^ ]*\) .*/\1/p' "$record" > "$work/left.txt"
+CHECK_LEFT=$work/left.txt check "$work/results/7_eco.odb" "$work/results/7_eco.spef" "$cells" "$work/check_after.log"
+status=$?
+grep '^check:' "$work/check_after.log" | grep -v 'eco_hold cells'
+if [ $status -ne 0 ] || ! grep -q '^check: PASS' "$work/check_after.log"; then
+  echo "eco-hold-test: FAIL"
+  exit 1
+fi
+echo "eco-hold-test: PASS"
