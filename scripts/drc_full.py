@@ -10,6 +10,12 @@ sign-off's draws of the same GDS did not show and leave unjudged, that is any ru
 draw would have judged. It fails as well where a draw failed or judged a marker, where a
 clip has no complete report, or where a report cannot be read whole.
 
+A rule with markers in the clips passes when the draws' own window reports show it too:
+either among the markers that sign-off lists as those of rules that stock blocks break, or
+in the deck's reports of the windows it drew and passed without listing them (as GATE.S.1
+at a one-site filler between two cells). A rule whose reach is longer than the halo
+(CLIP_BLIND) cannot be judged on a clip and is reported as not judged.
+
 It does not judge the stock rules: their markers are counted by rule, and nothing more.
 """
 import argparse
@@ -26,6 +32,13 @@ import drc_coverage  # noqa: E402
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?(?:e-?[0-9]+)?"
 POINT = re.compile(rf"({NUMBER}),({NUMBER})")
 VALUE_KINDS = ("polygon", "edge-pair", "edge", "box")
+
+
+# rules whose reach is longer than a clip's halo, with the reason
+CLIP_BLIND = {
+    "ACTIVE.LUP.1": "a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), "
+                    "longer than the halo; the taps are checked by sign-off's lvs wells item",
+}
 
 
 class FullError(Exception):
@@ -122,6 +135,7 @@ def main():
 
         # rules that the draws showed and left unjudged, and the windows they reached
         unjudged = Counter()
+        passed_unlisted = Counter()
         reached = set()
         options = argparse.Namespace(windows_only=False)
         for folder in arguments.folders:
@@ -133,6 +147,9 @@ def main():
                                 f"{judged} judged markers)")
             unjudged.update(by_rule)
             reached.update(drc_coverage.cell_name(cell) for cell in result["cells"])
+            for window in sorted((folder / "drc").glob("window*.lyrdb")):
+                _, markers = read_markers(window, (-1e9, -1e9, 1e9, 1e9))
+                passed_unlisted.update(markers)
 
         # every window that no draw reached needs its clip
         names = {drc_coverage.cell_name((column, row)) for row in range(grid.rows) for column in range(grid.columns)}
@@ -162,20 +179,31 @@ def main():
     print(f"drc_full: the deck ran {rule_count} rules on {len(clips['windows'])} clips with a halo of "
           f"{clips['halo_um']} um, {unreached} of them windows that no draw reached")
     print(f"drc_full: {len(arguments.folders)} draws reached {len(reached)} of {grid.size} windows, "
-          f"and left {len(unjudged)} rules unjudged")
+          f"listed {len(unjudged)} rules as unjudged and passed {len(set(passed_unlisted) - set(unjudged))} "
+          f"more in their window reports")
     print(f"  {'rule':<22} {'markers':>8} {'windows':>8}  draws")
     failed = []
+    blind = []
     for rule in sorted(by_rule):
-        seen = rule in unjudged
-        print(f"  {rule:<22} {by_rule[rule]:>8} {windows_with[rule]:>8}  "
-              f"{'left unjudged' if seen else 'NOT SEEN: a draw would judge it'}")
-        if not seen:
+        if rule in unjudged:
+            verdict = "listed by the draws as a rule that stock blocks break"
+        elif rule in passed_unlisted:
+            verdict = f"in the draws' window reports ({passed_unlisted[rule]} markers), which passed"
+        elif rule in CLIP_BLIND:
+            verdict = "NOT JUDGED on clips: " + CLIP_BLIND[rule]
+            blind.append(rule)
+        else:
+            verdict = "NOT SEEN: a draw would judge it"
             failed.append(rule)
+        print(f"  {rule:<22} {by_rule[rule]:>8} {windows_with[rule]:>8}  {verdict}")
     print(f"drc_full: {sum(by_rule.values())} markers in the clipped windows")
     if failed:
-        print(f"drc_full: FAIL, markers of {', '.join(failed)} beyond the rules that the draws left unjudged")
+        print(f"drc_full: FAIL, markers of {', '.join(failed)} beyond the rules that the draws showed and passed")
         return 1
-    print("drc_full: PASS, every marker in the clipped windows is of a rule that the draws left unjudged")
+    if blind:
+        print(f"drc_full: not judged on clips: {', '.join(blind)}")
+    print("drc_full: PASS, every other marker in the clipped windows is of a rule that the draws "
+          "showed and passed")
     return 0
 
 

@@ -1,0 +1,130 @@
+=====================================
+The ECO stage's hold branch under test
+=====================================
+
+The flow's routed databases leave the ECO stage no hold miss, so its hold branch never ran
+in a flow run. ``make eco-hold-test`` (``tests/eco_hold/run.sh``) drives it on a copy of the
+routed database and its SPEF: the hold uncertainty of both mode constraints is raised from 8
+to 24 ps in copies, so that every endpoint with less than 16 ps of hold slack misses, and
+``flow/eco.tcl`` runs unchanged in a scratch folder whose ``constraints/`` holds the copies.
+``tests/eco_hold/check.tcl`` times a database against the raised constraints, both modes at
+both corners. The test passes when the check fails on the routed database (the input has
+misses, and the check can fail), the ECO record accounts for every hold miss, the router
+reports no violation, and the check passes on the ECO database with its own extracted
+SPEF: no setup miss, and no hold miss other than those that the record leaves, with their
+reason, for want of setup slack.
+
+Every run below started from ``6_final.odb`` and ``6_final.spef`` of ``clean-5`` (the
+routed database of commit ``b2a4830``'s flow), with 8 threads. With the raised constraints
+that database misses hold at 161 func endpoints (worst -8.3 ps at FF, on the cluster SRAM
+write enable) and 6 shift endpoints (worst -3.6 ps), 161 pins in all, and setup at one
+(-0.6 ps at SS, the miss that the flow's own ECO mends).
+
+eco-hold-test-1: the ECO stage of commit 6ecbc3f
+=================================================
+
+The stage put one ``HB1xp67`` ahead of each of the 161 pins, made two threshold swaps for
+the setup miss, took every wire off and routed the block again whole (0 router
+violations, 1,175 s). The check then failed::
+
+    check: func  hold  worst    -7.0 ps, 30 endpoints below 0
+    check: func  setup worst     3.3 ps, 0 endpoints below 0
+    check: shift hold  worst    -0.7 ps, 2 endpoints below 0
+    check: shift setup worst   691.3 ps, 0 endpoints below 0
+    check: 161 eco_hold cells
+    check: FAIL (2)
+
+Most of the 32 misses left were not misses before the ECO: the whole new route moved the
+hold slack of untouched endpoints by up to 7 ps. For example
+``u_acc2.u_bank0.u_macro/wdata_in[0]`` went from 0.0 to -7.0 ps and
+``u_density.reciprocal_q[22][8]$_DFFE_PP_/SI`` from +1.6 to -2.7 ps, neither with an ECO cell
+on its path. A single ``HB1xp67`` also sat ahead of every miss, whatever its size.
+
+The cause was the whole new route, which the stage took after a threshold swap had dropped
+the wires of its cell's nets (six opens in the resumed ``clean-5``). The stage was changed to:
+
+- make the threshold swaps first, so that the delay cells are timed with them in;
+- try, for each hold miss, ``BUFx2``, then ``HB1xp67`` to ``HB4xp67``, and keep the first that
+  gives the pin 11 ps of hold slack while it keeps 5 ps of setup slack in func, both timed
+  in the session; a pin that no cell mends keeps its miss, and the record lists the cells
+  tried;
+- route again only the nets of new and swapped cells, inside the incremental global route
+  that the stage opens before its edits, and keep every other wire;
+- time the ECO database on its own extracted wires, in a session of its own
+  (``flow/eco_left.tcl``), and list what is left in the record (lines ``left``).
+
+eco-hold-test-2: an intermediate version
+========================================
+
+A version with the incremental route but with the route stage's setup guard (no delay cell
+where the setup slack is under three times the cell's FF delay plus 20 ps) put 154 cells
+in, left seven pins for want of setup slack, routed 290 nets again with every other wire
+kept, and took 690 s with 0 router violations. The seven misses left were exactly the
+seven pins without a cell (``u_acc2.u_bank*.u_macro/wdata_in[0, 16, 32, 48]``, -1.5 to
+-0.4 ps); setup was +7.7 ps and shift hold +0.1 ps. No untouched endpoint moved into a miss.
+This run failed the check of that time, which allowed no hold miss at all. The guard was
+then replaced by the timed one above: with ``HB1xp67`` ahead of
+``u_acc2.u_bank1.u_macro/wdata_in[16]`` the pin's setup slack fell from 38.0 to -12.8 ps, a
+cost of 51 ps at SS, which the guard's 50 ps had only just covered.
+
+eco-hold-test-3: the timed choice, with no hold margin
+======================================================
+
+With the choice timed in the session but kept at the first cell that gave the pin 0 ps of
+hold, 154 cells went in (all ``BUFx2``), the seven ``u_acc2`` write data pins were left (a
+``BUFx2`` would have left them -0.6 to +0.5 ps of setup slack), 290 nets were routed again,
+and the router reported 0 violations. On the extracted wires 29 func endpoints still missed
+hold: the seven left pins, 21 cluster SRAM write data pins with a new ``BUFx2`` (worst -1.7 ps at
+``u_cluster_buffer.u_ram0.u_macro/wd_in[22]``, timed +7.7 ps in the session) and
+``u_acc2.u_bank0.u_macro/raddr_in[3]`` at -0.0 ps. Over the 154
+cells, the hold slack timed in the session was 3.1 ps more on average than on the extracted
+wires, and up to 10.3 ps more (``u_ram0.u_macro/wd_in[25]``, all of the worst five on the
+cluster SRAM write data pins), because the two new nets carry no routed wire in the
+session. The stage now keeps a cell only where it gives 11 ps of hold slack as timed in the
+session. This margin was set from this run, and the next run is on the same database, so
+it is not an independent test of the margin. In this run the final timing also stopped
+inside the ECO session, because the sign-off helper's reference registers changed with the
+new wires and OpenSTA cannot replace an input delay with a reference pin; that timing now
+runs in ``flow/eco_left.tcl``, a session of its own.
+
+eco-hold-test-4: the stage of commit fb9afa0
+============================================
+
+``make eco-hold-test`` with the stage as released (708 s, of which 311 s detailed route)::
+
+    check: func  hold  worst    -8.3 ps, 161 endpoints below 0, 0 of them left by the ECO
+    check: func  setup worst    -0.6 ps, 1 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst    -3.6 ps, 6 endpoints below 0, 0 of them left by the ECO
+    check: shift setup worst   690.3 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: FAIL (168)
+    eco-hold-test: record lists 161 hold endpoints, 154 delay cells and 7 left for want of setup slack
+    290 nets routed again, every other wire kept
+    check: func  hold     -1.4 ps  u_acc2.u_bank1.u_macro/wdata_in[16] (left by the ECO, with its reason)
+    ...
+    check: func  hold     -0.2 ps  u_acc2.u_bank0.u_macro/wdata_in[16] (left by the ECO, with its reason)
+    check: func  hold     -0.1 ps  u_acc2.u_bank0.u_macro/raddr_in[3]
+    check: func  hold  worst    -1.4 ps, 8 endpoints below 0, 7 of them left by the ECO
+    check: func  setup worst     7.7 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst     0.1 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift setup worst   690.3 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: 154 eco_hold cells
+    check: FAIL (1)
+    eco-hold-test: FAIL
+
+The stage put in 47 ``BUFx2``, 68 ``HB1xp67`` and 39 ``HB2xp67`` and made two threshold
+swaps. Every listed miss but the seven left ones is mended on the extracted wires. The test
+fails on one endpoint: ``u_acc2.u_bank0.u_macro/raddr_in[3]``, which had +0.5 ps under the
+raised constraints before the ECO and no ECO cell on its path, ends at -0.1 ps. The
+detailed router moves the wires of neighbouring nets while it routes the new ones, and
+that moved this endpoint by 0.6 ps. The stage runs one round, so such a shift is left for
+another round; the record's ``left`` lines show it. With the real 8 ps uncertainty that
+endpoint keeps +15.9 ps.
+
+The test stays in as a failing test. What it shows about the stage:
+
+- The hold branch mends misses of up to 8.3 ps with cells sized to the miss, routes only
+  the touched nets, and leaves the router clean.
+- Seven pins whose setup slack is under about 40 ps at SS cannot take any delay cell of the
+  list without a setup miss; the stage leaves them and says so.
+- The router's moves of neighbouring wires shift untouched endpoints by up to 0.6 ps in
+  this run, against up to 7 ps with the whole new route of ``eco-hold-test-1``.
