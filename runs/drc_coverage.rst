@@ -91,3 +91,47 @@ the west and east edge columns, where there is little logic. Further draws were 
 DRC over the whole die has not been shown by sign-off's deck. The detailed router's own
 rule check reported 0 violations over the whole die in the route stage and in the ECO
 stage.
+
+The deck on clips of the windows that no draw reached
+=====================================================
+
+Run ``drc-clips-5``, on the ``clean-5`` layout (``7_eco.gds``; ``clean-7`` rebuilt the same
+``7_eco.odb`` byte for byte). The flow's deck over the whole die in one KLayout session was
+tried first: it ran 48 minutes on one operation (line 186 of the deck, the
+``not_interacting`` of GATE.ACTIVE.S.4), grew to 19 GB and was stopped. ``make drc-full``
+(``scripts/drc_full.sh``) instead clips the final GDS, one clip for each window that none of
+the given draws reached, grown by a halo of 1.5 um (``scripts/drc_windows.py``), runs the
+flow's deck on each clip (``asap7.lydrc``, one thread each, five at a time), and reads the
+reports with ``scripts/drc_full.py``. Only markers whose centre lies in the window itself
+count; markers that the clip edge makes lie in the halo. A rule passes when the draws on the
+same GDS show it too, either among the markers that sign-off lists as those of rules that
+stock blocks break, or in the deck's reports of the windows that they drew and passed
+without listing them. The check fails on any other rule, on a clip without a finished
+report, on a report that cannot be read, and when a window that no draw reached has no
+clip. It was seen to fail on a clip report with an added M6.W.3 marker, on a clip log
+without the deck's last line, and on draw folders that left windows without a clip.
+
+On the 53 windows that the nine draws of ``drc-draws-3`` did not reach (276 s)::
+
+    drc_full: the deck ran 258 rules on 53 clips with a halo of 1.5 um, 53 of them windows that no draw reached
+    drc_full: 9 draws reached 163 of 216 windows, listed 14 rules as unjudged and passed 11 more in their window reports
+      rule                    markers  windows  draws
+      ACTIVE.LUP.1                  8        4  NOT JUDGED on clips: a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), longer than the halo; the taps are checked by sign-off's lvs wells item
+      GATE.S.1                     55        3  in the draws' window reports (832 markers), which passed
+      M1.S.2                        9        4  listed by the draws as a rule that stock blocks break
+      M1.S.6                       21        6  listed by the draws as a rule that stock blocks break
+      M4.S.5                       58       15  listed by the draws as a rule that stock blocks break
+      M5.S.5                       12        3  listed by the draws as a rule that stock blocks break
+      V1.S.4                       82       16  listed by the draws as a rule that stock blocks break
+    drc_full: 245 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+The GATE.S.1 markers in the clips (x0y7, x3y7, x9y11) lie on a one-site filler
+(``FILLERxp5``) between two ``BUFx2`` cells, the same arrangement as at the GATE.S.1
+markers in the draws' own window reports (for example ``hold14861`` beside
+``FILLER_138_2236`` in the default draw's first window), which sign-off passed without
+listing. The ACTIVE.LUP.1 markers span whole clips: the rule looks 30 um around each
+device, and a clip holds only 1.5 um beyond its window. This check is the project's own
+stand-in for the windows that sign-off's draws do not reach; it judges with sign-off's
+own outcome on the drawn windows and is not a sign-off result.

@@ -75,6 +75,18 @@ release-5               release run on          +7.1       0          +10.8     
                         clean-5, PASS
 drc-draws-3             8 DRC draws on          -          -          -          -            -       0 markers, 163 of
                         clean-5, PASS                                                                 216 windows
+clean-7                 make signoff from a     +7.1       0          +10.8      0            0       55,499, same
+                        clean checkout of                                                             databases as
+                        6ecbc3f, uninterrupted,                                                       clean-5
+                        PASS
+drc-clips-5             the flow's deck on      -          -          -          -            -       53 windows, 0
+                        clips of the 53                                                               markers beyond the
+                        windows no draw                                                               draws' rules
+                        reached, PASS
+eco-hold-test-1 to 4    ECO hold branch on a    +3.3 to    0          -7.0 to    0            0       161 raised misses;
+                        copy of clean-5 with    +7.7                  -1.4                            4: 154 cells, 7
+                        24 ps hold                                    (raised)                        left, 1 moved
+                        uncertainty, FAIL
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -103,7 +115,9 @@ timed by sign-off. ``clean-4`` failed on the database that its ECO wrote after e
 dropped the router's patches), on one scan-enable region buffer at 333 ps of slew and on
 the two chain faults, whose trace stopped after 8 cells. ``eco-fix-4`` reran the corrected
 ECO stage on the ``clean-4`` database and passed the routing, DRC and LVS checks there.
-``drc-draws-3`` and their coverage are recorded in ``drc_coverage.rst``.
+``drc-draws-3`` and their coverage are recorded in ``drc_coverage.rst``, with ``drc-clips-5``.
+``clean-7`` is recorded in ``signoff_clean.rst`` and the ECO hold tests in
+``eco_hold_test.rst``; their hold figures are under the raised hold uncertainty of the test.
 
 ``place-phi12`` is the first placement at 12 columns. It placed 3,705 fewer cells than
 ``place-density-070`` with the same flow, and its worst paths moved from the register port

@@ -194,3 +194,28 @@ The release run on the same database (``release-5``, ``signoff run signoff/puc.t
 --release -j 8``) passed::
 
     SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Uninterrupted run at 6ecbc3f (clean-7)
+======================================
+
+``clean-7`` is one ``make signoff`` from a fresh clone of commit ``6ecbc3f``, with ``build``
+linked to an empty folder, run once to the end without a stop or a resume. It exited 0
+after 5,873 s (98 minutes) of wall time, while other runs shared the machine. Every
+database from routing on (``5_route.odb``, ``6_final.odb``, ``7_eco.odb``, ``7_eco.def``) and
+the ECO record are byte for byte those of ``clean-5``; the GDS files differ only in their
+time stamps, and the sign-off figures in ``runs/signoff.csv`` are unchanged::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 95 s
+    PASS  drc          3 of 3 items passed, 325 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 167 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    model_check: PASS
+
+The clock check gave the figures of ``clean-5``: insertion 234.5 to 271.2 ps and skew 36.7 ps
+at SS (157.5 to 198.2 ps and 40.7 ps at FF), worst clock-network slew 79.0 ps at SS.
