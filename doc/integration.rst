@@ -7,7 +7,7 @@ the trigger backend chip. Every slice is the same layout and is placed on the ch
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
 document and the internal design in the specification. Every figure here comes from the
-release run clean-5 (commit ae3252f), unless another run is named.
+release run clean-8 (commit fb9afa0), unless another run is named.
 
 Outline and pins
 ================
@@ -60,7 +60,7 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power. The block measured 1.93% (12.2 mV) in clean-5. That is the block's share only. The
+Liberty power. The block measured 1.93% (12.2 mV) in clean-8. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
@@ -77,14 +77,14 @@ clock pin passes one clock-gate level or an ungated branch balanced to it.
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  234.5 to 271.2 ps  157.5 to 198.2 ps
-skew over those pins                36.7 ps            40.7 ps
+insertion delay, register and SRAM  234.5 to 271.4 ps  156.1 to 198.5 ps
+skew over those pins                36.9 ps            42.4 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 191.1 to 259.1 ps at SS and 129.6 to
-192.1 ps at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
+models, which leave the driver to the chip, give 190.0 to 259.3 ps at SS and 128.5 to
+192.4 ps at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
 arcs when the clock is ideal, so an ideal chip clock must not be used with these models.
@@ -93,6 +93,12 @@ arrives at every ``clk`` pin within the chip's own skew budget needs no retiming
 slice. The port budgets of the SDC count from the mean clock arrival at the registers (a
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
+
+Hold at FF keeps +11.1 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
++8.9 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
+budgets); the worst setup path starts at the ``dep1_valid`` input. These margins are what
+the chip may spend on interface paths, for example on a difference of clock arrival between
+a slice's ``clk`` pin and its neighbour's.
 
 The configuration clock (``cfg_clk``, 5.0 ns) is asynchronous to the core clock. Only the
 register port crosses between them, through two-flop synchronizers on a four-phase
@@ -135,8 +141,9 @@ Hand-off views
 
 ``make views`` writes every view from the final database (``7_eco.odb``, the database that
 sign-off judges) into ``build/views``. The views are never committed. Every timing view is
-written in an OpenROAD session of its own corner, because with both corners loaded the fast
-view takes the slow clock-to-output and hides hold misses at the chip level. They are
+written in an OpenROAD session of its own corner, because a view written with both corners
+loaded does not agree with the block (see the model check below) and can hide hold misses
+at the chip level. They are
 written from an SDC without the port driving cells, so that the chip's own driver is not
 counted into every arc.
 
@@ -167,8 +174,10 @@ block's ``clk`` pin and the specification's budgets at its pins, and compares ev
 setup, hold and clock-to-output with the flat timing of the database at the same corner. It
 allows 5 ps: 1.3 ps of OCV on the load part of the port buffer, 0.1 ps of table
 interpolation and 3.5 ps for the resistance of a port net of up to 5 fF, which a lumped
-Liberty load leaves out. ``make signoff`` runs it. It fails on a model written with the
-port driving cell counted in (464 of 684 figures over), recorded in ``runs/views_reports.rst``.
+Liberty load leaves out. ``make signoff`` runs it. ``make bad-views`` shows it failing on a
+model written with the port driving cells counted in (458 of 684 figures over at SS) and on
+one written with both corners loaded (494 of 684 over at FF, clock-to-output off by up to
+204 ps), both from the ``clean-5`` database (``runs/views_reports.rst``).
 
 Known limits
 ============

@@ -79,7 +79,11 @@ only the touched nets again in a fresh session failed: the global router rebuilt
 from the database, the incremental route stopped with GRT-0116, and with
 ``-allow_congestion`` the detailed router reported pins not visited on thousands of nets
 and crashed (``checkConnectivity break``). The ECO stage met the same crash on the first
-routed database of the variant, so it now routes the block whole when it has work. On the
+routed database of the variant, so it routed the block whole when it had work, up to commit
+``6ecbc3f``. Opened before the edits, in the session that makes them
+(``global_route -start_incremental``), the incremental route does take only the touched
+nets, and the ECO stage now routes only the nets of the cells that it adds or swaps
+(``eco_hold_test.rst``, ``clean-8``). On the
 first routed database, the route-stage pass (run as a script on ``5_2_route.odb``,
 ``route-hold-test``) gave +7.0 ps func and +10.3 ps shift hold at FF and +62.8 ps setup at
 SS.
@@ -89,37 +93,43 @@ Before and after
 
 The first ``before`` column is the routed database of the base flow as ``eco_final.rst``
 records it (``route-phi12``, before the trunk width change), and the second is the ECO
-database of ``clean-3`` as sign-off and the clock check judged it. ``after`` is
-the ECO database of ``clean-5``. Its routed database ``6_final`` met every figure here
-except setup, which the ECO stage's timing put at -0.6 ps on one input path; the stage
-swapped two cells of that path to SLVT and routed the block again, and nothing else
-changed. Timing is sign-off's,
+database of ``clean-3`` as sign-off and the clock check judged it. ``after`` is the ECO
+database of ``clean-5`` and of the release run ``clean-8``, which share the routed database
+``6_final`` byte for byte. It met every figure here except setup, which the ECO stage's
+timing put at -0.6 ps on one input path; the stage swapped two cells of that path to SLVT.
+In ``clean-5`` it then routed the block again whole, and in ``clean-8`` only the six nets of
+the two cells, which left setup and hold about 2 ps and 0.3 ps better. Timing is sign-off's,
 with extracted parasitics; clock figures are ``scripts/clock_check.tcl`` at SS over every
 register and SRAM clock pin.
 
-==========================================  ===============  ===============  ===============
-Figure                                      base, 6_final    clean-3, 7_eco   clean-5
-==========================================  ===============  ===============  ===============
-ECO cells                                   -                43               0 new, 2 swapped
-clock skew at SS                            98.8 ps          70.5 ps          36.7 ps
-insertion delay at SS, latest pin           311.3 ps         281.6 ps         271.2 ps
-worst clock-network slew at SS              not measured     107.3 ps         79.0 ps
-pins over the 320 ps slew limit             22               0                0
-output ports without a buffer               16               0                0
-hold at FF, func                            +1.0 ps          +1.0 ps          +10.8 ps
-hold at FF, shift                           -18.5 ps         +1.0 ps          +10.8 ps
-setup at SS, func                           +12.7 ps         +15.6 ps         +7.1 ps
-placed cells                                51,335           51,431           55,499
-DRC draws with 0 judged markers             1                13               9
-==========================================  ===============  ===============  ===============
+====================================  =============  =============  ==============  ==============
+Figure                                base, 6_final  clean-3, 7_eco clean-5, 7_eco  clean-8, 7_eco
+====================================  =============  =============  ==============  ==============
+ECO cells                             -              43             0 new,          0 new,
+                                                                    2 swapped       2 swapped
+nets routed again by the ECO          -              whole block    whole block     6
+clock skew at SS                      98.8 ps        70.5 ps        36.7 ps         36.9 ps
+insertion delay at SS, latest pin     311.3 ps       281.6 ps       271.2 ps        271.4 ps
+worst clock-network slew at SS        not measured   107.3 ps       79.0 ps         80.5 ps
+pins over the 320 ps slew limit       22             0              0               0
+output ports without a buffer         16             0              0               0
+hold at FF, func                      +1.0 ps        +1.0 ps        +10.8 ps        +11.1 ps
+hold at FF, shift                     -18.5 ps       +1.0 ps        +10.8 ps        +11.1 ps
+setup at SS, func                     +12.7 ps       +15.6 ps       +7.1 ps         +8.9 ps
+placed cells                          51,335         51,431         55,499          55,499
+DRC draws with 0 judged markers       1              13             9               7
+====================================  =============  =============  ==============  ==============
 
 The hold margins cost setup on the input ports. The hold repair at global route puts delay
 cells on deposit and cluster inputs, whose minimum input delay is 0 against the mean clock
-arrival, and the worst setup path of ``clean-5`` now runs from `dep1_valid` to `u_ingest1.queue_q[43]` at +7.1 ps (it was +15.6 ps in `clean-3`). About 5,200 of the
+arrival, and the worst setup path of ``clean-8`` runs from ``dep1_valid`` to
+``u_ingest1.queue_q[43]`` at +8.9 ps (+7.1 ps in ``clean-5``, +15.6 ps in ``clean-3``). About 5,200 of the
 new cells are hold delay cells and buffers from the 20 ps margin at global route (4,061 in
 func and 957 in shift in ``clean-4``) and 221 from the pass after routing.
 
-The ECO stage's whole-block routing ran once, in ``clean-5``, after the two swaps. Its
-hold-cell branch (delay cells ahead of hold misses) did not run in any run that was kept,
-because no routed database of the variant had a hold miss left for it.
+The ECO stage's whole-block routing ran in ``clean-5`` and ``clean-7``, after the two swaps,
+and its routing of the touched nets only in ``clean-8``. Its hold-cell branch (delay cells
+ahead of hold misses) has no work in any flow run, because no routed database of the variant
+has a hold miss left for it; ``make eco-hold-test`` drives it with raised hold uncertainty
+(``eco_hold_test.rst``), where it fails on one endpoint.
 

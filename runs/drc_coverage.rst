@@ -135,3 +135,66 @@ listing. The ACTIVE.LUP.1 markers span whole clips: the rule looks 30 um around 
 device, and a clip holds only 1.5 um beyond its window. This check is the project's own
 stand-in for the windows that sign-off's draws do not reach; it judges with sign-off's
 own outcome on the drawn windows and is not a sign-off result.
+
+Draws on the release layout (clean-8)
+=====================================
+
+Run ``drc-draws-8``: the default draw of ``clean-8``'s own sign-off run and six seeded draws
+on the same database (``signoff run signoff/puc.toml --only drc --seed N --out
+build/signoff/drc-seedN -j 2``, two and then four side by side), seeds 7, 13, 20, 31, 22
+and 45. The ECO stage of ``clean-8`` changed the wires of six nets against ``clean-5``, and
+each seed drew the same windows as on the ``clean-5`` layout. Every draw passed with 0
+judged markers. Counted with ``$PYTHON_EXE scripts/drc_coverage.py --gds .../7_eco.gds
+build/signoff/puc build/signoff/drc-seed{7,13,20,31,22,45}``::
+
+    build/signoff/puc  seed -  layout c797492c7c7d  windows 44  new 44
+      markers 19093  judged 0  stock 19093  failed rules none
+    build/signoff/drc-seed7  seed 7  layout c797492c7c7d  windows 44  new 35
+      markers 18708  judged 0  stock 18708  failed rules none
+    build/signoff/drc-seed13  seed 13  layout c797492c7c7d  windows 44  new 19
+      markers 19139  judged 0  stock 19139  failed rules none
+    build/signoff/drc-seed20  seed 20  layout c797492c7c7d  windows 44  new 15
+      markers 18781  judged 0  stock 18781  failed rules none
+    build/signoff/drc-seed31  seed 31  layout c797492c7c7d  windows 44  new 15
+      markers 18500  judged 0  stock 18500  failed rules none
+    build/signoff/drc-seed22  seed 22  layout c797492c7c7d  windows 44  new 6
+      markers 19456  judged 0  stock 19456  failed rules none
+    build/signoff/drc-seed45  seed 45  layout c797492c7c7d  windows 44  new 11
+      markers 18905  judged 0  stock 18905  failed rules none
+    grid 18 x 12 cells of 9.626 x 9.738 um over a die of 173.271 x 116.853 um
+    coverage 145 of 216 windows in 7 draws
+    never reached (71): x4y0 x8y0 x16y0 x17y0 x8y1 x0y2 x2y2 x0y3 x1y3 x2y3 x4y3 x9y3 x17y3 x0y4 x1y4 x3y4 x4y4 x16y4 x1y5 x4y5 x15y5 x0y6 x1y6 x4y6 x6y6 x10y6 x12y6 x17y6 x0y7 x1y7 x3y7 x4y7 x5y7 x16y7 x17y7 x0y8 x3y8 x4y8 x5y8 x9y8 x14y8 x17y8 x0y9 x3y9 x4y9 x5y9 x7y9 x8y9 x12y9 x14y9 x17y9 x0y10 x2y10 x3y10 x5y10 x9y10 x10y10 x12y10 x14y10 x17y10 x0y11 x1y11 x4y11 x5y11 x8y11 x9y11 x12y11 x14y11 x15y11 x16y11 x17y11
+
+The release run ``release-8`` drew the default windows again and passed. Seeds 40 and 55 of
+``drc-draws-3`` were not run on this layout; the clips below cover every window that the
+seven draws left.
+
+Run ``drc-clips-8``: ``make drc-full``'s script on the ``clean-8`` layout, for the 71 windows
+that ``drc-draws-8`` did not reach, twelve clips at a time (216 s). Its first run on this
+layout stopped: the deck takes a relative report path from the folder of its input clip, so
+every clip's deck failed to write its report, and ``drc_full.py`` failed on the first
+missing report. ``scripts/drc_full.sh`` now makes its folder absolute. The second run::
+
+    drc_full: the deck ran 258 rules on 71 clips with a halo of 1.5 um, 71 of them windows that no draw reached
+    drc_full: 7 draws reached 145 of 216 windows, listed 14 rules as unjudged and passed 11 more in their window reports
+      rule                    markers  windows  draws
+      ACTIVE.LUP.1                 14        7  NOT JUDGED on clips: a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), longer than the halo; the taps are checked by sign-off's lvs wells item
+      GATE.S.1                     55        3  in the draws' window reports (670 markers), which passed
+      M1.S.2                       19        8  listed by the draws as a rule that stock blocks break
+      M1.S.6                       27        9  listed by the draws as a rule that stock blocks break
+      M4.S.3                        1        1  listed by the draws as a rule that stock blocks break
+      M4.S.4                        1        1  listed by the draws as a rule that stock blocks break
+      M4.S.5                      150       26  listed by the draws as a rule that stock blocks break
+      M5.S.5                       28        9  listed by the draws as a rule that stock blocks break
+      V1.S.4                      187       30  listed by the draws as a rule that stock blocks break
+    drc_full: 482 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+Together, the seven draws and the 71 clips put the flow's deck over every window of the
+release layout. On the drawn windows sign-off judged 0 markers; on the clipped windows the
+project's own check found only rules that the draws showed and passed, with ACTIVE.LUP.1
+not judged there. The 55 GATE.S.1 markers lie at the same three places as on the ``clean-5``
+layout (a one-site filler between two ``BUFx2`` cells). Whether sign-off would judge a
+GATE.S.1 marker at those three places, were a draw to reach them, is not known; the
+draws passed 670 GATE.S.1 markers in their own window reports.

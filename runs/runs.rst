@@ -83,6 +83,18 @@ drc-clips-5             the flow's deck on      -          -          -         
                         clips of the 53                                                               markers beyond the
                         windows no draw                                                               draws' rules
                         reached, PASS
+clean-8                 make signoff from a     +8.9       0          +11.1      0            0       55,499, 2 ECO swaps,
+                        clean checkout of                                                             6 nets routed
+                        fb9afa0, uninterrupted,                                                       again
+                        PASS
+release-8               release run on          +8.9       0          +11.1      0            0       55,499
+                        clean-8, PASS
+drc-draws-8             6 DRC draws on          -          -          -          -            -       0 judged markers,
+                        clean-8, PASS                                                                 145 of 216 windows
+drc-clips-8             the flow's deck on      -          -          -          -            -       71 windows, no rule
+                        clips of the 71                                                               beyond the draws'
+                        windows no draw
+                        reached, PASS
 eco-hold-test-1 to 4    ECO hold branch on a    +3.3 to    0          -7.0 to    0            0       161 raised misses;
                         copy of clean-5 with    +7.7                  -1.4                            4: 154 cells, 7
                         24 ps hold                                    (raised)                        left, 1 moved
@@ -116,7 +128,8 @@ dropped the router's patches), on one scan-enable region buffer at 333 ps of sle
 the two chain faults, whose trace stopped after 8 cells. ``eco-fix-4`` reran the corrected
 ECO stage on the ``clean-4`` database and passed the routing, DRC and LVS checks there.
 ``drc-draws-3`` and their coverage are recorded in ``drc_coverage.rst``, with ``drc-clips-5``.
-``clean-7`` is recorded in ``signoff_clean.rst`` and the ECO hold tests in
+``clean-7``, ``clean-8`` and ``release-8`` are recorded in ``signoff_clean.rst``, the DRC draws
+and clips on the ``clean-8`` layout in ``drc_coverage.rst``, and the ECO hold tests in
 ``eco_hold_test.rst``; their hold figures are under the raised hold uncertainty of the test.
 
 ``place-phi12`` is the first placement at 12 columns. It placed 3,705 fewer cells than

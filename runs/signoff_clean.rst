@@ -219,3 +219,51 @@ time stamps, and the sign-off figures in ``runs/signoff.csv`` are unchanged::
 
 The clock check gave the figures of ``clean-5``: insertion 234.5 to 271.2 ps and skew 36.7 ps
 at SS (157.5 to 198.2 ps and 40.7 ps at FF), worst clock-network slew 79.0 ps at SS.
+
+Release run (clean-8)
+=====================
+
+``clean-8`` is one ``make signoff`` from a fresh clone of commit ``fb9afa0``, with ``build``
+linked to an empty folder, run once to the end. That commit changed the ECO stage to route
+again only the nets of the cells that it adds or swaps (``eco_hold_test.rst``). It exited 0
+after 4,659 s (78 minutes) of wall time. The flow's databases up to ``6_final.odb`` are byte
+for byte those of ``clean-5`` and ``clean-7``. The ECO stage found the same setup miss
+(-0.6 ps at SS, ``u_ingest1.queue_q[106]``), made the same two threshold swaps, routed their
+six nets again and kept every other wire (4 minutes 49 seconds of detailed route), and
+timed the result on its own extracted wires with no endpoint missing setup or hold::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 91 s
+    PASS  slack        36 of 36 items passed, 92 s
+    PASS  routing      6 of 6 items passed, 214 s
+    PASS  clocks       16 of 16 items passed, 296 s
+    PASS  drc          3 of 3 items passed, 325 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 166 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+Sign-off recorded setup +8.9 ps at SS (``dep1_valid`` to ``u_ingest1.queue_q[43]``) and hold
++11.1 ps at FF in both modes in ``runs/signoff.csv``, port skew 19.7 ps, IR drop 1.93% and
+29.4 mW. The clock check gave 234.5 to 271.4 ps of insertion and 36.9 ps of skew at SS
+(156.1 to 198.5 ps and 42.4 ps at FF) and a worst clock-network slew of 80.5 ps at SS; the
+floorplan check an SLVT share of 8.3% of 55,499 cells; the model check a worst difference of
+4.5 ps against its 5 ps tolerance.
+
+The release run on the same database (``release-8``, ``signoff run signoff/puc.toml
+--release -j 8``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 106 s
+    PASS  drc          3 of 3 items passed, 446 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 154 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check compared the figures with ``runs/signoff.csv`` as ``clean-8`` wrote it.

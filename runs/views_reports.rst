@@ -2,8 +2,54 @@
 Hand-off views of the final database
 =====================================
 
-Release database (clean-5)
+Release database (clean-8)
 ==========================
+
+``make views`` in ``clean-8`` wrote every view from
+``build/flow/results/asap7/puc/closure/7_eco.odb`` and its SPEF into ``build/views``, and
+``make signoff`` ran ``make model-check`` on them. The summary lines of the four timing
+reports, and the worst paths of the forwarding-loop groups:
+
+==========  ======  =========  ==========  ===============  ===============
+Mode        Corner  Setup WNS  Hold WNS    forwarding_loop  forwarding_read
+                                           (setup, hold)    (setup, hold)
+==========  ======  =========  ==========  ===============  ===============
+func        SS      +8.9 ps    +28.6 ps    +208.9, +45.4    +32.7, +184.1
+func        FF      +211.0 ps  +11.1 ps    +492.8, +17.6    +297.3, +165.9
+shift       SS      +690.3 ps  +37.0 ps    (func only)      (func only)
+shift       FF      +786.3 ps  +13.9 ps    (func only)      (func only)
+==========  ======  =========  ==========  ===============  ===============
+
+The model check on these views, at SS (FF passed too, 684 figures within 5.0 ps, model
+insertion delay at ``clk`` 128.5 to 192.4 ps)::
+
+  model_check slow: 1163 constraints of the flat session kept, 17 on inner objects left out
+    class          figure                 model-flat  worst port
+    clusters in    setup                      -1.8 ps  cin_data[18]
+    clusters in    hold                       +3.2 ps  cin_data[16]
+    clusters in    late clock-to-output       +3.0 ps  cin_ready
+    clusters in    early clock-to-output      -0.5 ps  cin_ready
+    clusters out   late clock-to-output       +4.5 ps  cout_data[27]
+    clusters out   early clock-to-output      -1.5 ps  cout_data[27]
+    deposits       setup                      -0.5 ps  dep3_data[21]
+    deposits       hold                       +1.6 ps  dep3_data[21]
+    deposits       late clock-to-output       +3.3 ps  dep1_ready
+    deposits       early clock-to-output      -0.6 ps  dep1_ready
+    register port  setup                      +0.1 ps  reg_req
+    register port  hold                       +0.9 ps  reg_addr[6]
+    register port  late clock-to-output       +3.7 ps  reg_rdata[30]
+    register port  early clock-to-output      -0.7 ps  reg_rdata[30]
+    scan           setup                      +0.1 ps  scan_in[15]
+    scan           hold                       +0.8 ps  scan_in[6]
+    scan           late clock-to-output       +2.5 ps  scan_out[5]
+    scan           early clock-to-output      +0.8 ps  scan_out[11]
+    not compared: cfg_clk, cfg_rst_n, clk, rst_n, scan_en, scan_mode
+    insertion delay at clk in the model: 190.0 to 259.3 ps (rising edge)
+    insertion delay at cfg_clk in the model: 37.1 to 46.9 ps (rising edge)
+  model_check slow: PASS, 684 figures within 5.0 ps
+
+Database of clean-5
+===================
 
 ``make views`` in ``clean-5`` wrote every view from
 ``build/flow/results/asap7/puc/closure/7_eco.odb`` and its SPEF into ``build/views``, and

@@ -18,6 +18,8 @@ shift
 [ -f "$deck" ] || { echo "drc_full: FAIL, no deck $deck"; exit 1; }
 command -v klayout > /dev/null || { echo "drc_full: FAIL, klayout not found"; exit 1; }
 rm -rf "$out"
+# the deck takes a relative report path from the folder of its input, so the folder is made absolute
+mkdir -p "$out" && out=$(cd "$out" && pwd) || exit 1
 "$python" "$script_dir/drc_windows.py" --gds "$gds" --out "$out" "$@" || exit 1
 ls "$out"/*.gds | sed 's/\.gds$//' | \
   xargs -P "$jobs" -I {} sh -c "klayout -b -r '$deck' -rd in_gds={}.gds -rd report_file={}.lyrdb -rd threads=1 > {}.log 2>&1"
