@@ -87,10 +87,11 @@ inside the ECO session, because the sign-off helper's reference registers change
 new wires and OpenSTA cannot replace an input delay with a reference pin; that timing now
 runs in ``flow/eco_left.tcl``, a session of its own.
 
-eco-hold-test-4: the stage of commit fb9afa0
-============================================
+eco-hold-test-4 and 5: the stage of commit fb9afa0
+==================================================
 
-``make eco-hold-test`` with the stage as released (708 s, of which 311 s detailed route)::
+``make eco-hold-test`` with the stage as released (``eco-hold-test-4``, 708 s, of which 311 s
+detailed route; the stage then still held an unused counter, removed before the commit)::
 
     check: func  hold  worst    -8.3 ps, 161 endpoints below 0, 0 of them left by the ECO
     check: func  setup worst    -0.6 ps, 1 endpoints below 0, 0 of them left by the ECO
@@ -119,6 +120,11 @@ detailed router moves the wires of neighbouring nets while it routes the new one
 that moved this endpoint by 0.6 ps. The stage runs one round, so such a shift is left for
 another round; the record's ``left`` lines show it. With the real 8 ps uncertainty that
 endpoint keeps +15.9 ps.
+
+``eco-hold-test-5`` ran ``make eco-hold-test``'s script at commit ``2438b56`` on the routed
+database of the release run ``clean-8`` (byte for byte that of ``clean-5``). It failed the
+same way in 616 s, and its ECO record equals that of ``eco-hold-test-4`` line for line after
+the first, which names the folder.
 
 The test stays in as a failing test. What it shows about the stage:
 

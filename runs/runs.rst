@@ -95,10 +95,11 @@ drc-clips-8             the flow's deck on      -          -          -         
                         clips of the 71                                                               beyond the draws'
                         windows no draw
                         reached, PASS
-eco-hold-test-1 to 4    ECO hold branch on a    +3.3 to    0          -7.0 to    0            0       161 raised misses;
+eco-hold-test-1 to 5    ECO hold branch on a    +3.3 to    0          -7.0 to    0            0       161 raised misses;
                         copy of clean-5 with    +7.7                  -1.4                            4: 154 cells, 7
                         24 ps hold                                    (raised)                        left, 1 moved
-                        uncertainty, FAIL
+                        uncertainty, FAIL; 5
+                        on clean-8
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

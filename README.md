@@ -109,7 +109,8 @@ Open, or covered only in part:
 
 ## Building and testing
 
-The test command is `make ci` (also run by `.ci/run`). It runs sign-off's lock, design, bench,
+The test command is `make ci` (also run by `.ci/run`, which passed at commit `2438b56` in
+a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 452 s). It runs sign-off's lock, design, bench,
 coverage and mutants checks, the correction unit testbench (`tb/unit/run.sh`), the four-state
 reset run (`scripts/xprop/run.sh`), the flow through placement with the floorplan check
 (`scripts/check_floorplan.tcl`), and sign-off's early constraint checks on the placed
