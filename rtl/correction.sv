@@ -27,25 +27,27 @@ module correction (
 );
 
   // area table
-  logic [9:0] area_q [64];
-  logic       area_hit;
-  logic       area_clk;
+  logic [9:0]  area_q [64];
+  logic        area_hit;
+  logic [63:0] area_clk;
 
   assign area_hit = cfg_addr[15:6] == 10'd1;
 
-  clock_gate u_area_gate (
-    .clk         (clk),
-    .enable      (cfg_write & area_hit),
-    .test_enable (test_enable),
-    .gated_clk   (area_clk)
-  );
+  for (genvar entry = 0; entry < 64; entry++) begin : g_area_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cfg_write & area_hit & (cfg_addr[5:0] == 6'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (area_clk[entry])
+    );
 
-  always_ff @(posedge area_clk) begin
-    for (int entry = 0; entry < 64; entry++) begin
-      if (cfg_write && area_hit && cfg_addr[5:0] == entry[5:0]) begin
-        area_q[entry] <= cfg_wdata;
-      end
+    logic [9:0] value_q;
+
+    always_ff @(posedge area_clk[entry]) begin
+      value_q <= cfg_wdata;
     end
+
+    assign area_q[entry] = value_q;
   end
 
   assign cfg_rdata = area_hit ? {22'd0, area_q[cfg_addr[5:0]]} : 32'd0;

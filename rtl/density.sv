@@ -24,11 +24,11 @@ module density #(
   localparam int LOWER_MIDDLE = (PHI_COLUMNS - 1) / 2;
   localparam int UPPER_MIDDLE = PHI_COLUMNS / 2;
 
-  logic pipe_clk;
-  logic table_clk;
-  logic reciprocal_clk;
-  logic pipe_enable;
-  logic reciprocal_write;
+  logic         pipe_clk;
+  logic         pipe_enable;
+  logic         reciprocal_write;
+  logic [127:0] density_clk;
+  logic [31:0]  reciprocal_clk;
 
   logic [15:0] reciprocal_q [32];
   logic [13:0] density_q [128];
@@ -107,19 +107,22 @@ module density #(
   // saturate and write
   assign density_value = (|product_q[17:14]) ? 14'h3fff : product_q[13:0];
 
-  clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (product_valid_q),
-    .test_enable (test_enable),
-    .gated_clk   (table_clk)
-  );
+  // density table, one gate per entry
+  for (genvar entry = 0; entry < 128; entry++) begin : g_density_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_valid_q & (product_index_q == 7'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (density_clk[entry])
+    );
 
-  always_ff @(posedge table_clk) begin
-    for (int entry = 0; entry < 128; entry++) begin
-      if (product_index_q == 7'(entry)) begin
-        density_q[entry] <= density_value;
-      end
+    logic [13:0] value_q;
+
+    always_ff @(posedge density_clk[entry]) begin
+      value_q <= density_value;
     end
+
+    assign density_q[entry] = value_q;
   end
 
   always_ff @(posedge clk) begin
@@ -135,19 +138,21 @@ module density #(
   // reciprocal table
   assign reciprocal_write = cfg_write & (cfg_addr[15:5] == 11'd0);
 
-  clock_gate u_reciprocal_gate (
-    .clk         (clk),
-    .enable      (reciprocal_write),
-    .test_enable (test_enable),
-    .gated_clk   (reciprocal_clk)
-  );
+  for (genvar entry = 0; entry < 32; entry++) begin : g_reciprocal_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reciprocal_write & (cfg_addr[4:0] == 5'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (reciprocal_clk[entry])
+    );
 
-  always_ff @(posedge reciprocal_clk) begin
-    for (int entry = 0; entry < 32; entry++) begin
-      if (cfg_addr[4:0] == 5'(entry)) begin
-        reciprocal_q[entry] <= cfg_wdata[15:0];
-      end
+    logic [15:0] value_q;
+
+    always_ff @(posedge reciprocal_clk[entry]) begin
+      value_q <= cfg_wdata[15:0];
     end
+
+    assign reciprocal_q[entry] = value_q;
   end
 
   // register readback
