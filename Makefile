@@ -23,9 +23,11 @@ synth:
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=flow/scan_insert.tcl RUN_LOG_NAME_STEM=1_3_scan_insert
 
-# cell count by top-level unit, from a hierarchical synthesis beside the flat one
+# cell count by top-level unit, from a hierarchical synthesis beside the flat one; only the
+# netlist is made, because the constraints name flat pins that a hierarchy does not have
 synth-units:
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		build/flow/results/asap7/puc/units/1_2_yosys.v
 	python3 flow/unit_cells.py build/flow/reports/asap7/puc/units/synth_stat.txt
 
 floorplan: synth
@@ -177,6 +179,29 @@ signoff: views
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	exit $$status
+
+# hold cells of a finished build by endpoint class and by the stage and mode that added them
+HOLD_BUILD ?= this build
+.PHONY: hold-classes
+hold-classes:
+	mkdir -p build/hold_classes
+	HOLD_RESULTS=$(RESULTS) HOLD_LOGS=$(LOGS) HOLD_TABLE=build/hold_classes/$(FLOW_VARIANT).tsv \
+		openroad -no_init -threads 4 -exit scripts/hold_classes.tcl
+	python3 scripts/hold_classes.py build/hold_classes/$(FLOW_VARIANT).tsv --title "Hold cells" \
+		--build "$(HOLD_BUILD)" --output build/hold_classes/$(FLOW_VARIANT).rst
+
+# hold slack at global route against the extracted hold slack of the final database, by
+# endpoint class, for the global-route margins in flow/config.mk
+.PHONY: hold-estimate
+hold-estimate:
+	mkdir -p build/hold_estimate
+	HOLD_ESTIMATE_ODB=$(RESULTS)/5_1_grt.odb HOLD_ESTIMATE_CSV=build/hold_estimate/grt.csv \
+		openroad -no_init -threads 4 -exit scripts/hold_estimate.tcl
+	HOLD_ESTIMATE_ODB=$(RESULTS)/6_final.odb HOLD_ESTIMATE_SPEF=$(RESULTS)/6_final.spef \
+		HOLD_ESTIMATE_PRIOR_ODB=$(RESULTS)/5_1_grt.odb HOLD_ESTIMATE_CSV=build/hold_estimate/final.csv \
+		openroad -no_init -threads 4 -exit scripts/hold_estimate.tcl
+	python3 scripts/hold_estimate.py build/hold_estimate/grt.csv build/hold_estimate/final.csv \
+		--output build/hold_estimate/hold_estimate.rst
 
 # ECO round on the routed database, written beside it as 7_eco; like the views, it never
 # rebuilds the database it starts from
