@@ -195,7 +195,8 @@ hold-classes:
 .PHONY: hold-estimate
 hold-estimate:
 	mkdir -p build/hold_estimate
-	HOLD_ESTIMATE_ODB=$(RESULTS)/5_1_grt.odb HOLD_ESTIMATE_CSV=build/hold_estimate/grt.csv \
+	HOLD_ESTIMATE_ODB=$(RESULTS)/5_1_grt.odb HOLD_ESTIMATE_PRIOR_ODB=$(RESULTS)/4_cts.odb \
+		HOLD_ESTIMATE_CSV=build/hold_estimate/grt.csv \
 		openroad -no_init -threads 4 -exit scripts/hold_estimate.tcl
 	HOLD_ESTIMATE_ODB=$(RESULTS)/6_final.odb HOLD_ESTIMATE_SPEF=$(RESULTS)/6_final.spef \
 		HOLD_ESTIMATE_PRIOR_ODB=$(RESULTS)/5_1_grt.odb HOLD_ESTIMATE_CSV=build/hold_estimate/final.csv \
