@@ -95,7 +95,7 @@ xprop:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-ci: function unit xprop early
+ci: function unit xprop early table-compare
 
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
@@ -179,6 +179,11 @@ signoff: views
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	exit $$status
+
+# the 1.0 and 1.1 table units compared by proof and by random simulation
+.PHONY: table-compare
+table-compare:
+	tests/table_compare/run.sh
 
 # hold cells of a finished build by endpoint class and by the stage and mode that added them
 HOLD_BUILD ?= this build
