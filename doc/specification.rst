@@ -290,16 +290,17 @@ reset is held. The effect of each reset and the minimum lengths are given in the
 document.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper, with
-``scan_en`` on their test enable. The 18 SRAM port gates are resized to
-``ICGx4_ASAP7_75t_SL`` by the flow before the clock tree, because an ``ICGx1`` takes about
-150 ps with a 314 ps slew into the 25 fF SRAM clock pin.
+``scan_en`` on their test enable. The 18 SRAM port gates and the 224 table entry gates are
+resized to ``ICGx4_ASAP7_75t_SL`` by the flow before the clock tree, because an ``ICGx1``
+takes about 150 ps with a 314 ps slew into the 25 fF SRAM clock pin, and about 100 ps into
+the 10 to 16 flops of a table entry.
 
 =========================================  =====  ================================================
 Gated clock                                Gates  Enable
 =========================================  =====  ================================================
 each bank read and write port              16     that port's enable for the edge
 each cluster RAM port                      2      chip enable for the edge
-density, reciprocal and area tables        3      table write, with per-entry load enables inside
+each density, reciprocal and area entry    224    table write and the entry's address decode
 status counters                            1      any increment, or ``core_reset``
 sort, density and correction pipelines     3      any stage valid, or ``core_reset``
 =========================================  =====  ================================================
@@ -396,10 +397,13 @@ spare against the 350 ps limit           40 ps
 =======================================  ========
 
 Every sink passes exactly one gate level, or an ungated branch balanced to the same delay.
-The gates sit at the trunk taps, 25 in the design, and the tables use per-entry load enables
-below their gate instead of one gate per entry. The tree below each gate is built and
-balanced with the rest. Each SRAM port gate drives only its own clock pin (25 fF), so a bank
-adds no load to a common leaf. Skew is measured again after the SRAM clock pins are
+Four gates (status counters and the three pipelines) sit at trunk taps, and the tree below
+each is built and balanced with the rest. Each SRAM port gate drives only its own clock pin
+(25 fF), so a bank adds no load to a common leaf. Each of the 224 table entries has a gate of
+its own, which drives that entry's 10 to 16 flops directly, so a table write clocks one entry
+only. The SRAM port gates and the entry gates leave the tree before it is built, because the
+builder gave each entry gate a small tree of three buffers, and each entry gate is placed at
+the centre of its flops. Skew is measured again after the SRAM clock pins are
 attached. ``scripts/clock_check.tcl`` measures insertion delay and skew at SS over every
 register and macro clock pin and fails ``make signoff`` when either is over.
 
@@ -418,9 +422,11 @@ the loads by halves into groups that meet the bound and gives each group a copy 
 branch buffer on the same input net, so that the depth of the tree stays the same. The
 port buffer keeps its place at the pin and gets a repeater halfway to its loads.
 
-Each SRAM port gate hangs on the input net of the branch buffer that drives the nearest
-ungated leaf buffer, because an ``ICGx4`` into the 25 fF pin takes about as long as a branch
-and a leaf buffer together. The builder balances the ungated register tree against the
+Each SRAM port gate and each entry gate hangs on the input net of the branch buffer that
+drives the nearest ungated leaf buffer, because an ``ICGx4`` into the 25 fF pin, or into an
+entry's flops, takes about as long as a branch and a leaf buffer together. The entry gates
+load those nets with up to 168 pins, which the wire bound above then splits among copies of
+the branch buffer. The builder balances the ungated register tree against the
 gated ones with a chain of delay buffers before these edits, so a chain buffer is taken out
 while the mid-range of the sinks below it lies later than that of the other sinks by more
 than half its delay.
@@ -491,11 +497,32 @@ an almost equal clock, needs hold buffers on most SRAM inputs at FF. They are pl
 channels.
 
 Hold is repaired with margins on top of the 8 ps uncertainty, so that at least 5 ps remain
-at FF in both modes for the chip's clock at the spine tap. The repair after the tree uses
-10 ps, the one at global route 20 ps, because the routed tree came out up to 40 ps faster
-than its global-route estimate, and the pass after detailed routing, on extracted wires,
-puts a delay cell ahead of every endpoint under 7 ps where setup allows. Each pass runs in
-``func`` and in ``shift``.
+at FF in both modes for the chip's clock at the spine tap. Each pass runs in ``func`` and in
+``shift``. The repair after the tree mends misses only, on the placement estimate. The
+repair at global route takes one endpoint class at a time, with the hold checks of the other
+classes set false, so that each class gets its own margin and a delay cell serves the loads
+of one class only. Each margin covers the worst difference between the global-route
+estimate and the extracted slack of that class in release 1.0 (endpoints within 40 ps at
+global route), plus 1 ps.
+
+==================================================  ================  ======
+Endpoint class                                      Worst difference  Margin
+==================================================  ================  ======
+scan input fed by a flop under the same clock leaf  8.8 ps            10 ps
+scan input fed by a flop under another leaf         21.0 ps           22 ps
+SRAM input                                          22.5 ps           24 ps
+first register level behind an input port           8.0 ps            9 ps
+any other functional pin                            20.2 ps           22 ps
+==================================================  ================  ======
+
+The pass after detailed routing, on extracted wires, puts a delay cell ahead of every
+endpoint under 7 ps where setup allows. The repairs take the ``HB1xp67`` to ``HB4xp67``
+delay cells, which the platform's bar on every ``xp`` cell would otherwise exclude, because an
+``HB4xp67`` gives about 30 ps at FF for 1.4 times the area of a ``BUFx2``, which gives 12 ps.
+They hold the input port nets unchanged while they run, so that a delay cell goes behind the
+port buffer on the branch that needs it and not ahead of every path from the port. The scan
+chains are stitched again after the tree, leaf by leaf, so that most scan hops stay under one
+leaf buffer, where the skew is a few picoseconds.
 
 Power grid and IR drop
 ======================
@@ -632,6 +659,25 @@ passed all ten runs, coverage stood at 100% of lines and 99.5% of branches, ever
 mutant was caught, and the first full sign-off run found no fault in the RTL. From here on
 an RTL change needs a reason from a report, a review or a failing test, and the last
 violations of the layout are closed by an ECO stage on the routed database.
+
+RTL change log
+--------------
+
+=======  ===========  ====================================================================
+Release  Commit       Change and reason
+=======  ===========  ====================================================================
+1.0      ``fb9afa0``  frozen RTL as above
+1.1      ``7948323``  one clock gate per table entry (density, reciprocal and area), so
+                      the entry flops take the write data without a load multiplexer and
+                      a table write clocks one entry only
+=======  ===========  ====================================================================
+
+The reason for the 1.1 change is in two reports of release 1.0. The size report of
+``make synth-units`` gave the density unit 18,844 cells and the correction unit 7,105,
+most of them load multiplexers on the 2,944 table bits, and the power report of run
+``clean-8`` gave 29.4 mW at SS with the whole density table clocked at each of the 128
+writes of an event, though one entry changes. The 1.0 and 1.1 table units are compared in
+``tests/table_compare`` by proof and by simulation.
 
 Verification
 ============

@@ -60,7 +60,7 @@ set leaves [ungated_leaf_buffers $port_net]
 if {[llength $leaves] == 0} {
   utl::error FLW 934 "no ungated leaf buffer found below clk"
 }
-foreach entry $::sram_port_gates {
+foreach entry [concat $::sram_port_gates $::table_gates] {
   lassign $entry gate_name old_net
   set gate [$block findInst $gate_name]
   lassign [$gate getLocation] gate_x gate_y
@@ -362,13 +362,19 @@ while {[remove_late_chain_buffer]} {
 }
 detailed_placement
 
+# scan chains by leaf
+source $::env(FLOW_DIR)/scan.tcl
+scan_restitch_by_leaf 15 15
+detailed_placement
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(PUC_SDC)
 estimate_parasitics -placement
 
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+source $::env(FLOW_DIR)/hold.tcl
+hold_repair $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # hold in shift
@@ -377,7 +383,7 @@ detailed_placement
 source $::env(FLOW_DIR)/modes.tcl
 read_mode shift
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+hold_repair $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 read_mode func
 estimate_parasitics -placement

@@ -34,3 +34,38 @@ utl::info FLW 931 "[llength $::sram_port_gates] SRAM port gates taken off the tr
 if {[llength $::sram_port_gates] != 18} {
   utl::error FLW 932 "expected 18 SRAM port gates, found [llength $::sram_port_gates]"
 }
+
+# table entry gates
+# Each table entry has a gate of its own, which drives only that entry's flops. Left on the
+# tree, each gate got a small tree of three buffers below it, so the gates leave the tree like
+# the SRAM port gates and are hung on it by flow/clock.tcl. Each gate is placed at the centre
+# of its flops first. An ICGx1 took about 100 ps into its 10 to 16 flops, 40 to 70 ps after
+# the other registers, so the entry gates take the port gates' ICGx4 as well.
+set ::table_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+    continue
+  }
+  set gate_clock [$inst findITerm CLK]
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  lappend ::table_gates [list [$inst getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
+  $inst swapMaster $port_gate_master
+}
+utl::info FLW 944 "[llength $::table_gates] table entry gates taken off the tree"
+if {[llength $::table_gates] != 224} {
+  utl::error FLW 945 "expected 224 table entry gates, found [llength $::table_gates]"
+}
+detailed_placement

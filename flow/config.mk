@@ -57,7 +57,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
                   -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export PUC_SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
-export HOLD_SLACK_MARGIN = 10
+# setup is repaired to 20 ps at the estimates of the tree and global-route stages, the
+# release target, and hold repair keeps it
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export PUC_SDC = $(PROJECT_DIR)/constraints/func.sdc
@@ -65,7 +68,13 @@ export PUC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export GRT_HOLD_MARGIN = 20
+# hold margins by endpoint class, the worst difference between the global-route estimate
+# and the extracted hold slack at FF in release 1.0, plus 1 ps
+export GRT_HOLD_MARGIN_SCAN_LEAF = 10
+export GRT_HOLD_MARGIN_SCAN_CROSS = 22
+export GRT_HOLD_MARGIN_SRAM = 24
+export GRT_HOLD_MARGIN_PORT = 9
+export GRT_HOLD_MARGIN_LOGIC = 22
 
 # detailed route
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -1,12 +1,17 @@
 # hold after routing
-# The tree's extracted arrivals differ from the global-route estimate by up to 40 ps, so some
-# scan inputs between flops of different leaves lose their hold margin in routing. Every
-# endpoint under the margin in either mode gets a delay cell ahead of it, sized from its
-# miss at FF, where its setup slack allows; only the new cells move and only their nets are
-# routed again.
+# The extracted hold slack differs from the global-route estimate, so some endpoints lose
+# their margin in routing. Every endpoint under the margin in either mode gets a delay cell
+# ahead of it, sized from its miss at FF, where its setup slack allows, and only the new
+# cells move. extract_parasitics fills the database but not the timer, so the SPEF is
+# written and read back for each corner; until release 1.1 this pass was timed without wires.
 source $::env(FLOW_DIR)/modes.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_route_hold.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_hold.spef
+}
+report_parasitic_annotation
 
 set margin $::env(ROUTE_HOLD_MARGIN)
 set misses {}

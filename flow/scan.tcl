@@ -236,3 +236,178 @@ proc scan_stitch_chains {core_chains cfg_chain} {
   scan_connect_chain $block $cfg_chain $column
   utl::info FLW 906 "scan chain $cfg_chain on cfg_clk: [llength $column] flops"
 }
+
+# chains again after the clock tree
+# Each chain hop between flops of one leaf sees almost no skew, while a hop between leaves
+# sees the difference of their arrivals and needs hold delay. The flops are therefore taken
+# leaf by leaf, with the leaves in a serpentine over columns from west to east, and the order
+# is cut into chains of equal length.
+proc scan_leaf_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 907 "scan flop [$inst getName] has an undriven clock pin"
+  }
+  return [$driver getInst]
+}
+
+proc scan_nearest_order {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $flops {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order [lindex $entry 0]
+    lassign [lrange $entry 1 2] x y
+  }
+  return $order
+}
+
+# leaves as {leaf x y flops}, in a serpentine over the given number of columns
+proc scan_leaf_order {leaves columns} {
+  set by_x [lsort -integer -index 1 $leaves]
+  set count [llength $by_x]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {($column * $count) / $columns}]
+    set last [expr {(($column + 1) * $count) / $columns - 1}]
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 2 [lrange $by_x $first $last]]
+  }
+  return $order
+}
+
+# buffers that fed only scan inputs lose their loads
+proc scan_remove_idle_buffers {block names} {
+  set removed 0
+  while {[llength $names]} {
+    set next {}
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+        continue
+      }
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || ![scan_is_buffer $inst]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} {
+        lappend next [$input getName]
+      }
+    }
+    set names $next
+  }
+  return $removed
+}
+
+# the scan input net after the port buffer, and the input pin of the buffer nearest the
+# last flop on the way to the scan output
+proc scan_chain_ends {block index} {
+  set input_net [scan_input_net $block "scan_in\[$index\]"]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set load ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  set driver [$net getFirstOutput]
+  if {$load eq "" || $driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 908 "scan_out\[$index\] is not driven by a scan flop through a port buffer"
+  }
+  return [list $input_net $load]
+}
+
+proc scan_restitch_by_leaf {core_chains cfg_chain} {
+  set block [ord::get_db_block]
+  set domains [dict create clk {} cfg_clk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [scan_clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+      utl::error FLW 904 "scan flop [$inst getName] has no clock from clk or cfg_clk"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $root [list $inst $x $y [scan_leaf_of $inst]]
+  }
+
+  set ends {}
+  for {set chain 0} {$chain <= $cfg_chain} {incr chain} {
+    dict set ends $chain [scan_chain_ends $block $chain]
+  }
+  set scan_nets {}
+  foreach entry [concat [dict get $domains clk] [dict get $domains cfg_clk]] {
+    set pin [[lindex $entry 0] findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+      dict set scan_nets [[$pin getNet] getName] 1
+    }
+    $pin disconnect
+  }
+
+  set hops 0
+  foreach {root chains first_chain} [list clk $core_chains 0 cfg_clk 1 $cfg_chain] {
+    set groups {}
+    foreach entry [dict get $domains $root] {
+      dict lappend groups [lindex $entry 3] [lrange $entry 0 2]
+    }
+    set leaves {}
+    dict for {leaf flops} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $flops {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      lappend leaves [list $leaf [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $flops]
+    }
+    set order {}
+    set x 0
+    set y 0
+    foreach leaf [scan_leaf_order $leaves $chains] {
+      set flops [scan_nearest_order [lindex $leaf 3] $x $y]
+      lappend order {*}$flops
+      lassign [[lindex $flops end] getLocation] x y
+    }
+
+    set count [llength $order]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set index [expr {$first_chain + $chain}]
+      lassign [dict get $ends $index] net port_load
+      set flops [lrange $order [expr {($chain * $count) / $chains}] [expr {(($chain + 1) * $count) / $chains - 1}]]
+      set previous ""
+      foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        if {$previous ne "" && [scan_leaf_of $previous] ne [scan_leaf_of $inst]} {
+          incr hops
+        }
+        set net [scan_output_net $block $inst]
+        set previous $inst
+      }
+      $port_load disconnect
+      $port_load connect $net
+      utl::info FLW 905 "scan chain $index on $root: [llength $flops] flops"
+    }
+    utl::info FLW 910 "$root: [llength $leaves] leaves, [llength $order] flops"
+  }
+  set removed [scan_remove_idle_buffers $block [dict keys $scan_nets]]
+  utl::info FLW 911 "scan chains by leaf: $hops hops between leaves, $removed idle buffers removed"
+}
