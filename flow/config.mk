@@ -41,6 +41,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SORT_DENSITY ?= 0.45
 
 # placement
+# extraction gave a 104-load repair buffer 16% more slew than the global-route estimate
+# (353 ps against 305 ps at FF, over the 320 ps limit), so repair aims 20% under the limit
+export SLEW_MARGIN = 20
 export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
