@@ -172,11 +172,23 @@ set columns {}
 set column_span {}
 set column_cells {}
 set column_rows {}
+set column_numbers {}
 foreach {log stage} {4_1_cts 4_cts 5_1_grt 5_1_grt} {
   set path [file join $logs $log.log]
   set calls [repair_calls $path]
   set wanted [lmap {l segment column} $expected {expr {$l eq $log ? [list $segment $column] : [continue]}}]
   set found [lmap call $calls {dict get $call segment}]
+
+  # from release 1.1 the global-route hook repairs each endpoint class in a call of its own,
+  # in both modes, shift first; its calls then fall into the two columns by halves
+  set hook [lsearch -all -inline -exact $found global_route.tcl]
+  if {$log eq "5_1_grt" && [llength $hook] > 2 && [llength $hook] % 2 == 0} {
+    set half [expr {[llength $hook] / 2}]
+    set wanted [list [list repair_timing {GRT func, flow repair}]]
+    for {set index 0} {$index < [llength $hook]} {incr index} {
+      lappend wanted [list global_route.tcl [expr {$index < $half ? "GRT shift" : "GRT func"}]]
+    }
+  }
   if {[llength $calls] != [llength $wanted] || $found ne [lmap entry $wanted {lindex $entry 0}]} {
     fail "$path: hold repair calls in [list $found], the flow makes them in [list [lmap entry $wanted {lindex $entry 0}]]"
   }
@@ -200,9 +212,17 @@ foreach {log stage} {4_1_cts 4_cts 5_1_grt 5_1_grt} {
     set block_names [lmap item [lrange $names $first [expr {$first + $count - 1}]] {lindex $item 0}]
     set numbers [lmap item [lrange $names $first [expr {$first + $count - 1}]] {lindex $item 1}]
     incr first $count
-    lappend columns $column
-    dict set column_cells $column $block_names
-    dict set column_rows $column [dict get $call rows]
+    if {$column ni $columns} {
+      lappend columns $column
+      dict set column_cells $column {}
+      dict set column_rows $column {}
+      dict set column_numbers $column {}
+    }
+    dict set column_cells $column [concat [dict get $column_cells $column] $block_names]
+    dict set column_rows $column [concat [dict get $column_rows $column] [dict get $call rows]]
+    dict set column_numbers $column [concat [dict get $column_numbers $column] $numbers]
+    set numbers [dict get $column_numbers $column]
+    set count [llength $numbers]
     set span ""
     if {$count > 0} {
       set span [format "hold%d to hold%d, %d numbers unused in between" [lindex $numbers 0] [lindex $numbers end] \
@@ -521,7 +541,25 @@ dict for {column rows} $column_rows {
   if {[llength $rows] == 0 || [llength $names] == 0} {
     continue
   }
-  set first_endpoint [lindex $rows 0 3]
+  # an endpoint that the call could not mend (it still heads the call's final row) stands
+  # above no cell, so the first row naming another endpoint is taken
+  set final_endpoint ""
+  foreach row $rows {
+    if {[lindex $row 0] eq "final"} {
+      set final_endpoint [lindex $row 3]
+      break
+    }
+  }
+  set first_endpoint ""
+  foreach row $rows {
+    if {[lindex $row 3] ne $final_endpoint} {
+      set first_endpoint [lindex $row 3]
+      break
+    }
+  }
+  if {$first_endpoint eq ""} {
+    continue
+  }
   set first_cell [lindex $names 0]
   if {![dict exists $cell_endpoints $first_cell] || $first_endpoint ni [dict get $cell_endpoints $first_cell]} {
     fail "'$column': its first cell $first_cell does not stand above $first_endpoint, the worst endpoint when the call began; attribute this build's calls by another means"
