@@ -40,7 +40,9 @@ if {[llength $::sram_port_gates] != 18} {
 # tree, each gate got a small tree of three buffers below it, so the gates leave the tree like
 # the SRAM port gates and are hung on it by flow/clock.tcl. Each gate is placed at the centre
 # of its flops first. An ICGx1 took about 100 ps into its 10 to 16 flops, 40 to 70 ps after
-# the other registers, so the entry gates take the port gates' ICGx4 as well.
+# the other registers, and an SLVT ICGx4 put them up to 30 ps ahead of the rest, so the
+# entry gates are LVT ICGx2, which leak an eighth of the SLVT ICGx4 at SS.
+set entry_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set ::table_gates {}
 foreach inst [$block getInsts] {
   if {![regexp {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
@@ -62,7 +64,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
   lappend ::table_gates [list [$inst getName] [[$gate_clock getNet] getName]]
   $gate_clock disconnect
-  $inst swapMaster $port_gate_master
+  $inst swapMaster $entry_gate_master
 }
 utl::info FLW 944 "[llength $::table_gates] table entry gates taken off the tree"
 if {[llength $::table_gates] != 224} {

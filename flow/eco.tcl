@@ -29,6 +29,11 @@ set block [ord::get_db_block]
 # own SPEF is read here, and the database is written before any extraction
 read_spef $results/6_final.spef
 
+# leakage recovery, ahead of the search for violations, which then sees its swaps; the guard
+# leaves 5 ps over the release's setup target of 20 ps
+source $::env(FLOW_DIR)/power.tcl
+set leakage_swaps [recover_leakage 25 200 250]
+
 # violating endpoints of the routed database, in both modes and at both corners
 proc violations {delay} {
   set found {}
@@ -63,6 +68,7 @@ read_mode func
 
 set channel [open $record w]
 puts $channel "eco on $results/6_final.odb with its SPEF, both corners"
+puts $channel "[llength $leakage_swaps] cells from SLVT back to LVT for leakage, no wire changed"
 if {[llength $lines] == 0} {
   puts $channel "no endpoint misses setup or hold in func or shift; the database is written unchanged"
 } else {
