@@ -8,7 +8,6 @@ set ::hold_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L H
 # input port that is the port net, whose only load is the port buffer, so the delay also
 # landed on every branch with no hold problem (dep1_valid). Port nets that feed only a port
 # buffer are held while the repair runs, and the cell goes on the branch behind the buffer.
-# The scan inputs have no port buffer and stay free.
 proc hold_port_nets {} {
   set block [ord::get_db_block]
   set nets {}

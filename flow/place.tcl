@@ -36,6 +36,24 @@ foreach bterm $unbuffered {
 }
 utl::info FLW 962 "[llength $unbuffered] output ports buffered with $port_cell"
 
+# scan input buffers
+# The scan inputs were unread when buffer_ports ran. Without a buffer, the wire from the pin
+# to a chain's first flop lay on the port net, outside the timing model's arcs (scan_in[11]
+# hold 5.6 ps off the flat timing over 96 um), so each gets a buffer at its pin.
+set scan_buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_cell -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr scan_buffered
+}
+utl::info FLW 964 "$scan_buffered scan inputs buffered with $port_cell"
+
 # port buffers far from their pins
 # Timing-driven placement can pull a port buffer toward its logic (118 um for cout_valid),
 # which leaves the port net's wire outside the reach of a timing model's load table. A port

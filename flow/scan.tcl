@@ -272,16 +272,29 @@ proc scan_nearest_order {flops x y} {
   return $order
 }
 
-# leaves as {leaf x y flops}, in a serpentine over the given number of columns
+# leaves as {leaf x y flops} in columns of about equal flop count from west to east; each
+# column runs north along its west half and back south along its east half, so that a chain
+# starts and ends at the south edge, beside its scan ports
 proc scan_leaf_order {leaves columns} {
   set by_x [lsort -integer -index 1 $leaves]
-  set count [llength $by_x]
+  set total 0
+  foreach leaf $by_x {
+    incr total [llength [lindex $leaf 3]]
+  }
   set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set first [expr {($column * $count) / $columns}]
-    set last [expr {(($column + 1) * $count) / $columns - 1}]
-    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-    lappend order {*}[lsort -integer $direction -index 2 [lrange $by_x $first $last]]
+  set column {}
+  set filled 0
+  set index 0
+  foreach leaf $by_x {
+    lappend column $leaf
+    incr filled [llength [lindex $leaf 3]]
+    if {$filled >= (($index + 1) * $total) / $columns || $leaf eq [lindex $by_x end]} {
+      set half [expr {[llength $column] / 2}]
+      lappend order {*}[lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+      lappend order {*}[lsort -integer -decreasing -index 2 [lrange $column $half end]]
+      set column {}
+      incr index
+    }
   }
   return $order
 }
