@@ -40,9 +40,9 @@ if {[llength $::sram_port_gates] != 18} {
 # tree, each gate got a small tree of three buffers below it, so the gates leave the tree like
 # the SRAM port gates and are hung on it by flow/clock.tcl. Each gate is placed at the centre
 # of its flops first. An ICGx1 took about 100 ps into its 10 to 16 flops, 40 to 70 ps after
-# the other registers, and an SLVT ICGx4 put them up to 30 ps ahead of the rest, so the
-# entry gates are LVT ICGx2, which leak an eighth of the SLVT ICGx4 at SS.
-set entry_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# the other registers, and an LVT ICGx2 gave its flops 87 ps of clock slew at TT, over
+# sign-off's 60 ps, so the entry gates take the port gates' SLVT ICGx4.
+set entry_gate_master $port_gate_master
 set ::table_gates {}
 foreach inst [$block getInsts] {
   if {![regexp {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
