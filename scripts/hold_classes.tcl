@@ -173,6 +173,7 @@ set column_span {}
 set column_cells {}
 set column_rows {}
 set column_numbers {}
+set column_calls {}
 foreach {log stage} {4_1_cts 4_cts 5_1_grt 5_1_grt} {
   set path [file join $logs $log.log]
   set calls [repair_calls $path]
@@ -220,6 +221,7 @@ foreach {log stage} {4_1_cts 4_cts 5_1_grt 5_1_grt} {
     }
     dict set column_cells $column [concat [dict get $column_cells $column] $block_names]
     dict set column_rows $column [concat [dict get $column_rows $column] [dict get $call rows]]
+    dict lappend column_calls $column [dict get $call rows]
     dict set column_numbers $column [concat [dict get $column_numbers $column] $numbers]
     set numbers [dict get $column_numbers $column]
     set count [llength $numbers]
@@ -573,7 +575,7 @@ set columns [concat [lmap column $columns {expr {[string match ECO* $column] ? [
 # ends the call with more slack and the call resized nothing, only the call's own buffers can
 # have mended it, so one of them must stand above it.
 set checked 0
-dict for {column rows} $column_rows {
+foreach {column rows} [concat {*}[lmap {column calls} $column_calls {concat {*}[lmap rows $calls {list $column $rows}]}]] {
   if {[llength $rows] == 0} {
     continue
   }
