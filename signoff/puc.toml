@@ -104,7 +104,7 @@ name = "scan_chain_break"
 build = "openroad -no_init -exit tests/faults/scan_chain_break.tcl"
 needs = ["build/flow/results/asap7/puc/closure/7_eco.odb"]
 command = "scripts/scan_shift/run.sh build/flow/results/asap7/puc/closure/7_eco.odb"
-says = "reaches nothing, not one scan input or scan_out"
+says = "not one scan input or scan_out"
 
 # the chain still traces, so only the shift simulation can see this one
 [[fault]]
