@@ -6,14 +6,17 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification. Every figure here comes from the
-release run clean-8 (commit fb9afa0), unless another run is named.
+document and the internal design in the specification. This is release 1.1, and every
+figure here comes from its release run clean-13 (commit 3cde497), unless another run is
+named. Release 1.0 (commit fb9afa0, run clean-8) had a larger outline, and the release notes
+list what changed for the chip.
 
 Outline and pins
 ================
 
-The die is 173.27 um by 116.85 um (20,247 um2), with the core of 169.18 um by 112.59 um
-(3:2) inside a 2 um margin. The abstract ``puc.lef`` is the source for the exact pin
+The die is 168.96 um by 113.98 um (19,258 um2), with the core of 164.86 um by 109.62 um
+(3:2) inside a 2 um margin. It follows from the netlist at 52% starting utilization, and is
+4.3 um narrower and 2.9 um lower than that of 1.0. The abstract ``puc.lef`` is the source for the exact pin
 positions, layers and obstructions. The pins sit on the edges that face their neighbours
 in the slice's data flow.
 
@@ -30,8 +33,9 @@ south       ``reg_*``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,   M5
 southwest   ``clk``, 0.5 um from the west core edge             M5
 ==========  =================================================  ==============================
 
-Every output and every data input has a ``BUFx2`` of its own within 40 um of its pin, so the
-port's load and drive are those of that buffer. ``clk`` enters the tree's port buffer at its pin,
+Every output, every data input and every scan input has a ``BUFx2`` of its own within 40 um
+of its pin, so the port's load and drive are those of that buffer. The names, edges and
+layers of the pins are those of 1.0; their positions along the edges moved by up to 15 um. ``clk`` enters the tree's port buffer at its pin,
 ``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
 directly.
 Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
@@ -43,7 +47,7 @@ Power
 
 VDD and VSS come in on the block's M9 straps, which are its supply pins: eight of each, 1.6 um
 wide at a pitch of 21.6 um, VSS from x = 9.252 um and VDD from x = 12.452 um in die
-coordinates, running from y = 2.151 um to the top of the core. The table gives the grid
+coordinates, running from y = 2.151 um to the top of the core, as in 1.0. The table gives the grid
 inside the block, with offsets from the core's lower left corner.
 
 =====  ========  ========  ========  ==========================================
@@ -60,11 +64,11 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power. The block measured 1.93% (12.2 mV) in clean-8. That is the block's share only. The
+Liberty power. The block measured 2.09% (13.1 mV) in clean-13. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
-typical only, and the power figure (29.4 mW at SS in the workload run) is a static
+typical only, and the power figure (29.47 mW at SS in the workload run) is a static
 estimate from the testbench's activity.
 
 Clock
@@ -77,14 +81,14 @@ clock pin passes one clock-gate level or an ungated branch balanced to it.
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  234.5 to 271.4 ps  156.1 to 198.5 ps
-skew over those pins                36.9 ps            42.4 ps
+insertion delay, register and SRAM  210.9 to 275.5 ps  140.2 to 190.4 ps
+skew over those pins                64.6 ps            50.2 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 190.0 to 259.3 ps at SS and 128.5 to
-192.4 ps at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
+models, which leave the driver to the chip, give 171.0 to 263.2 ps at SS and 116.0 to 184.2 ps
+at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
 arcs when the clock is ideal, so an ideal chip clock must not be used with these models.
@@ -94,9 +98,9 @@ slice. The port budgets of the SDC count from the mean clock arrival at the regi
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
 
-Hold at FF keeps +11.1 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
-+8.9 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
-budgets); the worst setup path starts at the ``dep1_valid`` input. These margins are what
+Hold at FF keeps +7.7 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
++25.0 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
+budgets); the worst setup path is from ``u_readout.ring_bins[8]`` to ``u_ring_sort.g_layer[2].layer_output[21]``, inside the block. These margins are what
 the chip may spend on interface paths, for example on a difference of clock arrival between
 a slice's ``clk`` pin and its neighbour's.
 
@@ -124,7 +128,8 @@ Scan
 
 Scan is full, in 15 chains on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on
 ``cfg_clk`` (``scan_in[15]`` to ``scan_out[15]``), shifted at 100 MHz with ``scan_mode`` and
-``scan_en`` high. In ``scan_mode`` the internal resets follow the reset pins. The chip ties
+``scan_en`` high. The chains are stitched after the clock tree, leaf by leaf, so their
+order differs from that of 1.0, and ``puc_scan_chains.json`` gives it. In ``scan_mode`` the internal resets follow the reset pins. The chip ties
 ``scan_mode`` and ``scan_en`` low in functional operation. The chains hold 7,007 flops.
 ``puc_scan_chains.json`` gives for each chain its scan-in and scan-out ports, its clock, its
 length, its inversion and its flops in shift order, traced from the final database.
@@ -167,7 +172,7 @@ File                            Content
 The timing models carry the block's OCV and clock insertion delay and leave the port
 driver to the chip. Their setup and hold arcs assume the edge of a ``BUFx2_ASAP7_75t_L``
 driver at each input. A model read without its ``_min`` file gives the early clock-to-output
-up to 248 ps late.
+up to 248 ps late (measured on the views of 1.0).
 
 ``make model-check`` places each model in a small context, with an ideal clock at the
 block's ``clk`` pin and the specification's budgets at its pins, and compares every port's

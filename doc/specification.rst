@@ -603,15 +603,21 @@ the readout shrink with the unused inputs tied to the maximum value, while the t
 change. ``PHI_COLUMNS`` is therefore set to 12, the value that comes nearest 47,000 placed
 cells, and the median throughput stays at one ring a cycle.
 
-The planned size is therefore corrected to the measured one: 55,499 placed cells, of
-which 44,485 are logic cells without buffers and ties, at ``PHI_COLUMNS`` = 12 in run
-``clean-5`` (the tap cells not counted). The 47,000 of the plan gave the density unit 7,000
+The planned size was therefore corrected to the measured one in release 1.0: 55,499 placed
+cells, of which 44,485 are logic cells without buffers and ties, at ``PHI_COLUMNS`` = 12 in
+run ``clean-5`` (the tap cells not counted). The 47,000 of the plan gave the density unit 7,000
 cells, but its table of 2,304 bits needs a load multiplexer for every bit, because ASAP7 has
 no enable flop, and two 128-to-1 read ports, one for the correction lookup and one for the
 register readback, which together brought the unit to 18,923 cells in the first synthesis. The
 hold margins of the closure flow add about 5,400 delay cells and buffers on top. The
 function is neither cut nor padded to meet the older figure, and the locked ceiling of
 94,000 cells stays a ceiling.
+
+Release 1.1 gives each table entry a clock gate of its own, so the 2,944 table bits need no
+load multiplexer. ``make synth-units`` counts 14,071 cells in the density unit and 5,727 in
+the correction unit, against 18,844 and 7,105 in 1.0, and the flat synthesis holds 41,900
+cells. The hold repair by endpoint class (section Timing budgets) needs 1,094 hold
+cells instead of 7,476, and run ``clean-13`` placed 43,646 cells.
 
 Targets
 =======
@@ -637,7 +643,12 @@ static IR drop                         at most 3% per rail, 1.5 mW per two-port 
 ingest                                 four deposits a cycle for up to 384 cycles an event
 event rate                             one event every 506 cycles, no input stall (``input_stall_cycles`` 0)
 correction latency                     at most 7 cycles from buffer read to output register
-placed cells                           55,499 (``clean-5``), planned 47,000 before the first synthesis
+placed cells                           at most 51,000 from release 1.1 (55,499 in 1.0), planned 47,000
+                                       before the first synthesis
+hold delay cells and buffers           at most half of release 1.0's 7,476, from release 1.1
+setup and hold margins                 at least +20 ps of setup at SS in ``func`` and +5 ps of hold at
+                                       FF in both modes, the hold also before the ECO stage, from 1.1
+power at SS, workload                  below release 1.0's 29.4 mW, from release 1.1
 =====================================  ===============================================================
 
 The sign-off configuration includes the locked limits of this specification: the clocks and

@@ -198,3 +198,64 @@ not judged there. The 55 GATE.S.1 markers lie at the same three places as on the
 layout (a one-site filler between two ``BUFx2`` cells). Whether sign-off would judge a
 GATE.S.1 marker at those three places, were a draw to reach them, is not known; the
 draws passed 670 GATE.S.1 markers in their own window reports.
+
+
+Draws and clips on the release 1.1 layout (clean-13)
+====================================================
+
+Run ``drc-draws-13``: the default draw of ``clean-13``'s own sign-off run and six seeded
+draws on the same database, with the seeds of ``drc-draws-8`` (``signoff run
+signoff/puc.toml --only drc --seed N --out build/signoff/drc-seedN -j 3``, three side by
+side). The 1.1 die is smaller, so its grid has 17 columns and 12 rows (204 windows), and
+each draw takes 41 windows. Every draw passed with 0 judged markers::
+
+    build/signoff/puc  seed -  layout eb100ab0e11e  windows 41  new 41
+      markers 18637  judged 0  stock 18637  failed rules none
+    build/signoff/drc-seed7  seed 7  layout eb100ab0e11e  windows 41  new 30
+      markers 18594  judged 0  stock 18594  failed rules none
+    build/signoff/drc-seed13  seed 13  layout eb100ab0e11e  windows 41  new 16
+      markers 19326  judged 0  stock 19326  failed rules none
+    build/signoff/drc-seed20  seed 20  layout eb100ab0e11e  windows 41  new 12
+      markers 18872  judged 0  stock 18872  failed rules none
+    grid 17 x 12 cells of 9.939 x 9.498 um over a die of 168.961 x 113.979 um
+    coverage 132 of 204 windows in 7 draws
+
+On the 72 windows that the seven draws did not reach (``drc-clips-13``, ``make drc-full``)::
+
+    drc_full: the deck ran 258 rules on 72 clips with a halo of 1.5 um, 72 of them windows that no draw reached
+    drc_full: 7 draws reached 132 of 204 windows, listed 15 rules as unjudged and passed 10 more in their window reports
+      rule                    markers  windows  draws
+      ACTIVE.A.1A                   1        1  NOT SEEN: a draw would judge it
+      ACTIVE.AUX.1_edges            8        1  NOT SEEN: a draw would judge it
+      ACTIVE.LUP.1                 12        6  NOT JUDGED on clips: a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), longer than the halo; the taps are checked by sign-off's lvs wells item
+      ACTIVE.W.2                    3        1  NOT SEEN: a draw would judge it
+      GATE.ACTIVE.EX.2              5        1  NOT SEEN: a draw would judge it
+      LIG.LISD.A.2                  2        1  NOT SEEN: a draw would judge it
+      LIG.LISD.OV.1                 4        1  NOT SEEN: a draw would judge it
+      LISD.A.1                      4        1  NOT SEEN: a draw would judge it
+      LISD.W.1                      4        1  NOT SEEN: a draw would judge it
+      M1.A.1                        2        1  NOT SEEN: a draw would judge it
+      M1.S.2                       21       14  listed by the draws as a rule that stock blocks break
+      M1.S.6                       30       13  listed by the draws as a rule that stock blocks break
+      M1.W.1                        2        1  NOT SEEN: a draw would judge it
+      M4.S.3                        3        3  listed by the draws as a rule that stock blocks break
+      M4.S.4                        3        3  listed by the draws as a rule that stock blocks break
+      M4.S.5                      114       23  listed by the draws as a rule that stock blocks break
+      M5.S.5                       12        6  listed by the draws as a rule that stock blocks break
+      SDT.W.1                       7        1  NOT SEEN: a draw would judge it
+      SDT.W.3                      23        1  NOT SEEN: a draw would judge it
+      V1.S.4                      161       33  listed by the draws as a rule that stock blocks break
+      V2.M3.AUX.2                   1        1  listed by the draws as a rule that stock blocks break
+      V4.M5.AUX.2                   1        1  listed by the draws as a rule that stock blocks break
+      V5.M6.AUX.2                   1        1  listed by the draws as a rule that stock blocks break
+      V6.M7.AUX.2                   8        1  listed by the draws as a rule that stock blocks break
+      V7.M8.AUX.2                  44        1  listed by the draws as a rule that stock blocks break
+    drc_full: 476 markers in the clipped windows
+    drc_full: FAIL, markers of ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1, SDT.W.3 beyond the rules that the draws showed and passed
+
+The check fails. Every marker of a rule that no draw showed lies in window x0y0, the
+southwest corner of the die, which holds the clock port buffer, a repair buffer on the clock
+root net and the scan-enable root buffer; none of them overlaps another cell or lies outside
+the core. The markers were not examined further for want of time, so DRC over the whole die
+stays open for release 1.1.
+

@@ -77,7 +77,7 @@ drc-draws-3             8 DRC draws on          -          -          -         
                         clean-5, PASS                                                                 216 windows
 clean-7                 make signoff from a     +7.1       0          +10.8      0            0       55,499, same
                         clean checkout of                                                             databases as
-                        6ecbc3f, uninterrupted,                                                       clean-5
+                        6ecbc3f, not stopped,                                                         clean-5
                         PASS
 drc-clips-5             the flow's deck on      -          -          -          -            -       53 windows, 0
                         clips of the 53                                                               markers beyond the
@@ -85,7 +85,7 @@ drc-clips-5             the flow's deck on      -          -          -         
                         reached, PASS
 clean-8                 make signoff from a     +8.9       0          +11.1      0            0       55,499, 2 ECO swaps,
                         clean checkout of                                                             6 nets routed
-                        fb9afa0, uninterrupted,                                                       again
+                        fb9afa0, not stopped,                                                         again
                         PASS
 release-8               release run on          +8.9       0          +11.1      0            0       55,499
                         clean-8, PASS
@@ -100,6 +100,45 @@ eco-hold-test-1 to 5    ECO hold branch on a    +3.3 to    0          -7.0 to   
                         24 ps hold                                    (raised)                        left, 1 moved
                         uncertainty, FAIL; 5
                         on clean-8
+v11a                    1.1 first layout, to    +1.2       0          +10.4      0            0       43,622; electrical
+                        GDS and sign-off, FAIL                                                        failed (slew on 21
+                                                                                                      to 25 pins)
+v11b                    1.1 to global route     +18.6      0          +9.0       0            -       at the global-route
+                        with 20 ps setup                                                              estimate
+                        margin
+power-recovery-1 and 2  SLVT cells back to LVT  +1.6       0          +10.4      -            -       1,542 swaps, 29.41
+                        on the v11a database                                                          mW; cell by cell
+                                                                                                      2,272, 29.37 mW
+clean-9                 make signoff at         -          -          -          -            -       stopped for the
+                        e8eb8e9, stopped in                                                           slew margin
+                        global route
+clean-10                make signoff at         +39.3      0          +7.9       0            0       43,594; model check
+                        1ea52c1, SIGNOFF                                                              failed on
+                        PASS, FAIL of the                                                             scan_in[11] (+5.6
+                        model check                                                                   ps); 29.66 mW
+clean-11                make signoff at         -          -          -          -            -       stopped for the
+                        4c0db4d, stopped in                                                           chain ends
+                        placement
+clean-12                make signoff at         +25.0      0          +7.5       0            0       43,649; clock slew
+                        b89b154, FAIL (clocks)                                                        87 ps at TT over
+                                                                                                      60; 29.28 mW
+pre-eco-13              sign-off's slack on     +32.7      0          +7.7       -            -       before the ECO
+                        the routed database                                                           stage
+                        of clean-13, PASS
+clean-13                make signoff at         +25.0      0          +7.7       0            0       43,646; 1,094 hold
+                        3cde497, FAIL (the                                                            cells; 29.47 mW
+                        message of one fault)
+release-13              release run at          +25.0      0          +7.7       0            0       30 passed, record
+                        4b4d73c on clean-13,                                                          compared
+                        PASS
+drc-draws-13            6 DRC draws on          -          -          -          -            -       0 judged markers,
+                        clean-13, PASS                                                                132 of 204 windows
+drc-clips-13            the flow's deck on      -          -          -          -            -       72 windows; 12 rules
+                        clips of the windows                                                          no draw showed, all
+                        no draw reached,                                                              in x0y0
+                        FAIL
+clean-14                make signoff at         -          -          -          -            -       not finished when
+                        4b4d73c                                                                       recorded
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -138,3 +177,13 @@ and clips on the ``clean-8`` layout in ``drc_coverage.rst``, and the ECO hold te
 to one sort stage (``u_ring_sort.g_layer[5]`` to ``g_layer[8]``, -14.2 ps). The repair
 after the tree brought that stage to -1.2 ps.
 
+
+The 1.1 runs are recorded in ``release_1_1.rst`` and ``signoff_clean.rst``. ``v11a`` is the
+first layout of the 1.1 flow, built stage by stage with 8 threads and judged by sign-off in a
+copied build. Its GDS merge there lacked the technology LEF, so LVS and DRC failed on missing
+vias and passed once the GDS was merged again; its electrical check failed on slew, which
+led to the 20% slew margin. ``v11b`` took the same netlist to global route with the 20 ps
+setup margin. The power-recovery trials took SLVT cells of the ``v11a`` database back to LVT,
+cell by cell and by batches, and judged each with sign-off's power check. ``clean-9`` and
+``clean-11`` were stopped early, when a preview showed a fault that they carried.
+``drc-draws-13`` and ``drc-clips-13`` are recorded in ``drc_coverage.rst``.

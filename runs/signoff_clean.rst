@@ -267,3 +267,69 @@ The release run on the same database (``release-8``, ``signoff run signoff/puc.t
     SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The record check compared the figures with ``runs/signoff.csv`` as ``clean-8`` wrote it.
+
+Release 1.1 (clean-10, clean-12 and clean-13)
+=============================================
+
+Three ``make signoff`` runs of the 1.1 flow ran to the end, each from a fresh clone with
+``build`` linked to an empty folder, ``NUM_CORES`` = 12 and ``SIGNOFF_JOBS`` = 12. Two
+earlier starts (``clean-9`` at ``e8eb8e9`` and ``clean-11`` at ``4c0db4d``) were stopped in
+global route and in placement, when a preview of the same flow had shown a fault that they
+carried.
+
+``clean-10`` (``1ea52c1``) gave SIGNOFF PASS with 29 checks passed, setup +39.3 ps at SS and
+hold +7.9 ps at FF, but its timing-model check failed: ``scan_in[11] hold differs by +5.6 ps
+(flat -121.0, model -115.5)``. The chain's first flop stood 96 um from its pin, with the wire
+on the port net. The chains now start and end at the south edge, and each scan input has a
+port buffer.
+
+``clean-12`` (``b89b154``) took the entry gates as LVT ``ICGx2`` and recovered leakage in
+three passes. Its power fell to 29.28 mW, and the model check passed (worst 3.7 ps), but
+sign-off's clocks check failed on the slew at TT (``87.0 ps (at most 60),
+u_density.g_reciprocal_entry[3].value_q[14]$_DFF_P_/CLK; 1952 of 7015 pins over``), the
+project's clock check on 129.1 ps at SS, and the planted clock fault then had nothing to
+turn. The entry gates went back to the SLVT ``ICGx4`` of ``clean-10``.
+
+``clean-13`` (``3cde497``) is the release run, run once to the end in 69 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 111 s
+    PASS  slack        36 of 36 items passed, 114 s
+    PASS  power        4 of 4 items passed, 344 s
+    PASS  routing      6 of 6 items passed, 401 s
+    PASS  clocks       16 of 16 items passed, 421 s
+    PASS  drc          3 of 3 items passed, 473 s
+    FAIL  faults       5 of 6 items passed, 140 s
+            fail scan_chain_break: the command exited with 1 and did not print 'reaches nothing, not one scan input or scan_out'
+    SIGNOFF FAIL puc (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+Sign-off recorded setup +25.0 ps at SS (``u_readout.ring_bins[8]`` to
+``u_ring_sort.g_layer[2].layer_output[21]``) and hold +7.7 ps at FF in both modes in
+``runs/signoff.csv``, port skew 20.2 ps, IR drop 2.09% and 29.47 mW. The clock check gave
+210.9 to 275.5 ps of insertion and 64.6 ps of skew at SS (140.2 to 190.4 ps and 50.2 ps at
+FF) and a worst clock-network slew of 73.7 ps at SS; the floorplan check an SLVT share of
+4.4% of 43,646 cells; the model check a worst difference of 3.7 ps. The route stage found no
+endpoint under its 7 ps hold margin, and the ECO stage took 2,813 SLVT cells back to LVT and
+found no violating endpoint. Sign-off's slack check on the routed database before the ECO
+stage (``pre-eco-13``) gave setup +32.7 ps at SS and hold +7.7 ps at FF in both modes.
+
+The release run on the same database (``release-13``, ``signoff run signoff/puc.toml
+--release -j 8``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 126 s
+    PASS  drc          3 of 3 items passed, 572 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 135 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run was made after the expected message of ``scan_chain_break`` was corrected
+(commit ``4b4d73c``, pulled into the same clone). The record check compared the figures with
+``runs/signoff.csv`` as ``clean-13`` wrote it.
