@@ -76,24 +76,24 @@ Changes
 Figures
 =======
 
-=================================  ================================================================  ==================
-Figure                             Measured                                                          Target
-=================================  ================================================================  ==================
-setup at SS, func                  +25.0 ps (1.0: +8.9 ps)                                           at least +20 ps
-hold at FF, func and shift         +7.7 ps; +7.7 ps before the ECO stage                             at least +5 ps
-clock insertion delay at SS        210.9 to 275.5 ps                                                 at most 350 ps
-clock skew at SS                   64.6 ps                                                           at most 80 ps
-clock-network slew at SS           73.7 ps                                                           at most 100 ps
-port skew                          20.2 ps                                                           at most 44.4 ps
-static IR drop                     2.09% (13.1 mV), estimate                                         at most 3%
-power at SS, workload              29.47 mW (1.0: 29.41 mW), estimate                                below 1.0
-die                                168.96 x 113.98 um (19,258 um2)                                   at most 20,250 um2
-placed cells                       43,646 (1.0: 55,499)                                              at most 51,000
-hold delay cells and buffers       1,094 (1.0: 7,476)                                                at most 3,738
-SLVT share                         4.4% of 43,646 cells                                              at most 28%
-timing models against flat timing  3.7 ps worst difference                                           at most 5 ps
-DRC windows reached                132 of 204 in 7 draws, 0 judged; 72 on clips, which fail in x0y0  all windows
-=================================  ================================================================  ==================
+=================================  ===========================================================  ==================
+Figure                             Measured                                                     Target
+=================================  ===========================================================  ==================
+setup at SS, func                  +25.0 ps (1.0: +8.9 ps)                                      at least +20 ps
+hold at FF, func and shift         +7.7 ps; +7.7 ps before the ECO stage                        at least +5 ps
+clock insertion delay at SS        210.9 to 275.5 ps                                            at most 350 ps
+clock skew at SS                   64.6 ps                                                      at most 80 ps
+clock-network slew at SS           73.7 ps                                                      at most 100 ps
+port skew                          20.2 ps                                                      at most 44.4 ps
+static IR drop                     2.09% (13.1 mV), estimate                                    at most 3%
+power at SS, workload              29.47 mW (1.0: 29.41 mW), estimate                           below 1.0
+die                                168.96 x 113.98 um (19,258 um2)                              at most 20,250 um2
+placed cells                       43,646 (1.0: 55,499)                                         at most 51,000
+hold delay cells and buffers       1,094 (1.0: 7,476)                                           at most 3,738
+SLVT share                         4.4% of 43,646 cells                                         at most 28%
+timing models against flat timing  3.7 ps worst difference                                      at most 5 ps
+DRC windows reached                132 of 204 in 7 draws, 0 judged; 72 on clips, x0y0 unjudged  all windows
+=================================  ===========================================================  ==================
 
 All figures are from run ``clean-13`` and the pre-ECO timing from ``pre-eco-13`` (sign-off's
 slack check on the routed database before the ECO stage), the DRC draws and clips from
@@ -107,7 +107,7 @@ Known limits
   the message of the planted fault ``scan_chain_break`` alone; the release run at ``4b4d73c`` on its
   database passed. ``clean-14``, a full ``make signoff`` at ``4b4d73c``, had not finished when this was written.
 - Power: 29.47 mW at SS on the workload in ``clean-13``, against 29.41 mW in 1.0, so the target of a lower figure is missed by 0.06 mW after three attempts (``runs/release_1_1.rst``). The 224 entry gates' clock pins (2.2 fF each) add about 0.49 pF of load that toggles every cycle, which costs about what the entry flops save, because 1.0 already gated the whole density table to its writes; the SLVT entry gates and the 20 ps setup margin add leakage. The LVT entry gates of ``clean-12`` reached 29.28 mW but broke the clock slew limit at TT. The other cells fell from 4.07 to 3.57 mW, the clock network rose from 2.39 to 2.95 mW.
-- DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 31, 22 and 45) reached 132 of the 204 windows, all with 0 judged markers. On clips of the other 72 windows, ``make drc-full`` found markers of twelve rules that no draw showed (ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1 and SDT.W.3), all in window x0y0 at the southwest corner, which holds the clock port buffer, a repair buffer on the clock root and the scan-enable root buffer, none of them overlapping or outside the core. They were not examined for want of time, and the check fails. The project's
+- DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 31, 22 and 45) reached 132 of the 204 windows, all with 0 judged markers. On clips of the other 72 windows, ``make drc-full`` fails: it found markers of twelve rules that no draw showed (ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1 and SDT.W.3), all counted in window x0y0 at the die's origin. Read afterwards, every one of them is reported inside a cell that the clip cut at its edge (such as ``DECAPx10_ASAP7_75t_L$1`` or ``HB4xp67_ASAP7_75t_L$1``), in that cell's own coordinates, which fall inside x0y0 only because that window starts at the origin; the clip's top cell holds markers of those rules only on its edge, in the halo. ``scripts/drc_full.py`` takes a sub-cell's coordinates as the die's, which is a fault of the project's check; it is listed here and not mended in this release, so window x0y0 stays unjudged. The project's
   own stand-in, ``make drc-full``, runs the flow's deck on clips of the windows that no draw
   reached (``runs/drc_coverage.rst``); it cannot judge ACTIVE.LUP.1 (a 30 um reach) on a
   clip, and it is not a sign-off result.

@@ -253,9 +253,13 @@ On the 72 windows that the seven draws did not reach (``drc-clips-13``, ``make d
     drc_full: 476 markers in the clipped windows
     drc_full: FAIL, markers of ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1, SDT.W.3 beyond the rules that the draws showed and passed
 
-The check fails. Every marker of a rule that no draw showed lies in window x0y0, the
-southwest corner of the die, which holds the clock port buffer, a repair buffer on the clock
-root net and the scan-enable root buffer; none of them overlaps another cell or lies outside
-the core. The markers were not examined further for want of time, so DRC over the whole die
-stays open for release 1.1.
+The check fails. Every marker of a rule that no draw showed is counted in window x0y0, at
+the die's origin. Read from the clip's report, each of them lies inside a cell that the clip
+cut at its edge (``DECAPx10_ASAP7_75t_L$1`` to ``$4``, ``HB4xp67_ASAP7_75t_L$1``), in that
+cell's own coordinates, which fall inside x0y0 only because that window starts at the
+origin; in every other clip the same kind of marker falls outside the window. The clip's top
+cell holds markers of those rules only at x = 11.44 um, the clip edge in the halo.
+``scripts/drc_full.py`` takes the coordinates of a marker in a sub-cell as the die's, which is
+a fault of this check. It is not mended in this release, so window x0y0 stays unjudged and
+DRC over the whole die stays open for 1.1.
 

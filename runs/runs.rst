@@ -133,9 +133,9 @@ release-13              release run at          +25.0      0          +7.7      
                         PASS
 drc-draws-13            6 DRC draws on          -          -          -          -            -       0 judged markers,
                         clean-13, PASS                                                                132 of 204 windows
-drc-clips-13            the flow's deck on      -          -          -          -            -       72 windows; 12 rules
-                        clips of the windows                                                          no draw showed, all
-                        no draw reached,                                                              in x0y0
+drc-clips-13            the flow's deck on      -          -          -          -            -       72 windows; fails
+                        clips of the windows                                                          on cut-cell markers
+                        no draw reached,                                                              read in x0y0
                         FAIL
 clean-14                make signoff at         -          -          -          -            -       not finished when
                         4b4d73c                                                                       recorded

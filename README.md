@@ -49,7 +49,7 @@ is named (`runs/release_1_1.rst` sets them against 1.0, and `runs/runs.rst` list
 | outline | 3:2, 52% starting utilization; die <= 20,250 um2 (locked goal) | die 168.96 x 113.98 um (19,258 um2), core 164.86 x 109.62 um, 52.2% start, 54.5% final | `clean-13` | met |
 | routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7, 0 router markers | `clean-13` | met |
 | static IR drop | <= 3% per rail | 2.09% (13.1 mV), estimate | `clean-13` | met |
-| DRC and LVS | clean | LVS pass; LVS pass; DRC 0 judged markers in 7 draws, which reached 132 of the 204 windows; on clips of the other 72 the flow's deck found markers of twelve rules that no draw showed, all in window x0y0 at the southwest corner (`make drc-full` FAIL), not yet examined | `clean-13`, `drc-draws-12`, `drc-clips-12` | **open**: met on the windows drawn, the clip check fails in one window |
+| DRC and LVS | clean | LVS pass; LVS pass; DRC 0 judged markers in 7 draws, which reached 132 of the 204 windows; on clips of the other 72 `make drc-full` fails on markers that it places in window x0y0, which lie in the own coordinates of cells cut by the clip (a fault of that check, see below) | `clean-13`, `drc-draws-12`, `drc-clips-12` | **open**: met on the windows drawn, window x0y0 unjudged |
 | power at SS, workload | from 1.1 below 1.0's 29.41 mW | 29.47 mW (SRAMs 22.95 mW, clock network 2.95 mW, other cells 3.57 mW), estimate | `clean-13` | **missed** by 0.06 mW (see below) |
 | placed cells | from 1.1 at most 51,000 | 43,646 plus the tap cells (1.0: 55,499) | `clean-13` | met |
 | hold delay cells and buffers | from 1.1 at most half of 1.0's 7,476 | 1,094 (`make hold-classes`) | `clean-13` | met |
@@ -87,7 +87,7 @@ Open, or covered only in part:
   the message of the planted fault `scan_chain_break` alone; the release run at `4b4d73c` on its
   database passed. `clean-14`, a full `make signoff` at `4b4d73c`, had not finished when this was written.
 - Power: 29.47 mW at SS on the workload in `clean-13`, against 29.41 mW in 1.0, so the target of a lower figure is missed by 0.06 mW after three attempts (`runs/release_1_1.rst`). The 224 entry gates' clock pins (2.2 fF each) add about 0.49 pF of load that toggles every cycle, which costs about what the entry flops save, because 1.0 already gated the whole density table to its writes; the SLVT entry gates and the 20 ps setup margin add leakage. The LVT entry gates of `clean-12` reached 29.28 mW but broke the clock slew limit at TT. The other cells fell from 4.07 to 3.57 mW, the clock network rose from 2.39 to 2.95 mW.
-- DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 31, 22 and 45) reached 132 of the 204 windows, all with 0 judged markers. On clips of the other 72 windows, `make drc-full` found markers of twelve rules that no draw showed (ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1 and SDT.W.3), all in window x0y0 at the southwest corner, which holds the clock port buffer, a repair buffer on the clock root and the scan-enable root buffer, none of them overlapping or outside the core. They were not examined for want of time, and the check fails. The project's own
+- DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 31, 22 and 45) reached 132 of the 204 windows, all with 0 judged markers. On clips of the other 72 windows, `make drc-full` fails: it found markers of twelve rules that no draw showed (ACTIVE.A.1A, ACTIVE.AUX.1_edges, ACTIVE.W.2, GATE.ACTIVE.EX.2, LIG.LISD.A.2, LIG.LISD.OV.1, LISD.A.1, LISD.W.1, M1.A.1, M1.W.1, SDT.W.1 and SDT.W.3), all counted in window x0y0 at the die's origin. Read afterwards, every one of them is reported inside a cell that the clip cut at its edge (such as `DECAPx10_ASAP7_75t_L$1` or `HB4xp67_ASAP7_75t_L$1`), in that cell's own coordinates, which fall inside x0y0 only because that window starts at the origin; the clip's top cell holds markers of those rules only on its edge, in the halo. `scripts/drc_full.py` takes a sub-cell's coordinates as the die's, which is a fault of the project's check; it is listed here and not mended in this release, so window x0y0 stays unjudged. The project's own
   stand-in, `make drc-full`, runs the flow's deck on clips of the windows that no draw reached
   (`runs/drc_coverage.rst`). Its judgement rests on what the draws showed and passed; it
   cannot judge ACTIVE.LUP.1 (a 30 um reach) on a clip, and it is not a sign-off result.
