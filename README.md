@@ -49,7 +49,7 @@ is named (`runs/release_1_1.rst` sets them against 1.0, and `runs/runs.rst` list
 | outline | 3:2, 52% starting utilization; die <= 20,250 um2 (locked goal) | die 168.96 x 113.98 um (19,258 um2), core 164.86 x 109.62 um, 52.2% start, 54.5% final | `clean-13` | met |
 | routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7, 0 router markers | `clean-13` | met |
 | static IR drop | <= 3% per rail | 2.09% (13.1 mV), estimate | `clean-13` | met |
-| DRC and LVS | clean | LVS pass; LVS pass; DRC 0 judged markers in 7 draws, which reached 132 of the 204 windows; on clips of the other 72 `make drc-full` fails on markers that it places in window x0y0, which lie in the own coordinates of cells cut by the clip (a fault of that check, see below) | `clean-13`, `drc-draws-12`, `drc-clips-12` | **open**: met on the windows drawn, window x0y0 unjudged |
+| DRC and LVS | clean | LVS pass; DRC 0 judged markers in 7 draws, which reached 132 of the 204 windows; on clips of the other 72 `make drc-full` fails on markers that it places in window x0y0, which lie in the own coordinates of cells cut by the clip (a fault of that check, see below) | `clean-13`, `drc-draws-13`, `drc-clips-13` | **open**: met on the windows drawn, window x0y0 unjudged |
 | power at SS, workload | from 1.1 below 1.0's 29.41 mW | 29.47 mW (SRAMs 22.95 mW, clock network 2.95 mW, other cells 3.57 mW), estimate | `clean-13` | **missed** by 0.06 mW (see below) |
 | placed cells | from 1.1 at most 51,000 | 43,646 plus the tap cells (1.0: 55,499) | `clean-13` | met |
 | hold delay cells and buffers | from 1.1 at most half of 1.0's 7,476 | 1,094 (`make hold-classes`) | `clean-13` | met |
