@@ -123,7 +123,7 @@ Open, or covered only in part:
 
 ## Building and testing
 
-The test command is `make ci` (also run by `.ci/run`, which passed at commit `b89b154` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 746 s beside a flow run at low priority; the later commits change the clock tree's entry gate cell, the hold-cell count script, one fault's expected message and records, none of which `make ci` runs). It runs sign-off's lock,
+The test command is `make ci` (also run by `.ci/run`, which passed at commit `411deeb` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 577 s; later commits change only records). It runs sign-off's lock,
 design, bench, coverage and mutants checks, the correction unit testbench (`tb/unit/run.sh`),
 the four-state reset run (`scripts/xprop/run.sh`), the table compare, the flow through
 placement with the floorplan check (`scripts/check_floorplan.tcl`), and sign-off's early
