@@ -165,4 +165,5 @@ report that the chain reaches nothing. With the chains stitched leaf by leaf, th
 the output of the flop's shift-register neighbour, so the tracer reported two scan inputs
 reached instead, and the scan shift check failed on the chain as it should. The expected
 message is now the part that both reports share. The release run on the ``clean-13``
-database at that commit passed.
+database at that commit passed, and ``clean-14``, one ``make signoff`` from a clean checkout
+of that commit, gave SIGNOFF PASS with the same figures.

@@ -137,8 +137,8 @@ drc-clips-13            the flow's deck on      -          -          -         
                         clips of the windows                                                          on cut-cell markers
                         no draw reached,                                                              read in x0y0
                         FAIL
-clean-14                make signoff at         -          -          -          -            -       not finished when
-                        4b4d73c                                                                       recorded
+clean-14                make signoff at         +25.0      0          +7.7       0            0       figures as clean-13
+                        4b4d73c, PASS
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

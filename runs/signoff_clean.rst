@@ -333,3 +333,23 @@ The release run on the same database (``release-13``, ``signoff run signoff/puc.
 The release run was made after the expected message of ``scan_chain_break`` was corrected
 (commit ``4b4d73c``, pulled into the same clone). The record check compared the figures with
 ``runs/signoff.csv`` as ``clean-13`` wrote it.
+
+``clean-14`` is one ``make signoff`` from a fresh clone of ``4b4d73c``, the commit with the
+corrected fault message, run to the end in 70 minutes (niced for its first 26 minutes while
+other runs finished)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 76 s
+    PASS  clocks       16 of 16 items passed, 284 s
+    PASS  drc          3 of 3 items passed, 324 s
+    PASS  faults       6 of 6 items passed, 152 s
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+Its ``runs/signoff.csv`` and every figure of sign-off and of the project's checks equal those
+of ``clean-13``; its databases are not byte for byte those of ``clean-13``.
