@@ -12,7 +12,7 @@ figures come from run ``clean-13``: one ``make signoff`` in a clean checkout of 
 and failed one, the planted fault ``scan_chain_break``, which was caught but printed another
 message than the one expected. With that message corrected at ``4b4d73c``, ``signoff run
 signoff/puc.toml --release`` on the same database (run ``release-13``) gave SIGNOFF PASS.
-One ``make signoff`` from a clean checkout of ``4b4d73c`` (run ``clean-14``) then ran to the end in 70 minutes and gave **SIGNOFF PASS** (29 checks passed, six of six planted faults caught) with every project check passing and the same figures as ``clean-13`` in ``runs/signoff.csv``; 1.1 is signed off by that run.
+One ``make signoff`` from a clean checkout of ``4b4d73c`` (run ``clean-14``) then ran to the end in 70 minutes and gave **SIGNOFF PASS** (29 checks passed, six of six planted faults caught) with every project check passing and the same figures as ``clean-13`` in ``runs/signoff.csv``; 1.1 is signed off by that run, and the release run on its database (``release-14``) gave SIGNOFF PASS with 30 checks passed.
 Release 1.0 rebuilds from its commit with ``make signoff``.
 
 What changes for the chip

@@ -139,6 +139,8 @@ drc-clips-13            the flow's deck on      -          -          -         
                         FAIL
 clean-14                make signoff at         +25.0      0          +7.7       0            0       figures as clean-13
                         4b4d73c, PASS
+release-14              release run on          +25.0      0          +7.7       0            0       30 passed, record
+                        clean-14, PASS                                                                compared
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

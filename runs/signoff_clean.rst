@@ -353,3 +353,14 @@ other runs finished)::
 
 Its ``runs/signoff.csv`` and every figure of sign-off and of the project's checks equal those
 of ``clean-13``; its databases are not byte for byte those of ``clean-13``.
+
+The release run on the ``clean-14`` database (``release-14``, ``signoff run signoff/puc.toml
+--release -j 12``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 78 s
+    PASS  drc          3 of 3 items passed, 321 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 145 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -29,7 +29,7 @@ testbench, clock check, floorplan check and the timing-model check. With the exp
 message corrected at commit `4b4d73c`, the release run on the same database (`signoff run
 --release`, run `release-13`) gave **SIGNOFF PASS**, with 30 checks passed and
 the figures compared against `runs/signoff.csv`. One `make signoff` from a clean checkout of
-`4b4d73c` (run `clean-14`) then ran to the end in 70 minutes and gave **SIGNOFF PASS** (29 checks passed, six of six planted faults caught) with every project check passing and the same figures as `clean-13` in `runs/signoff.csv`; 1.1 is signed off by that run. The figures below are from `clean-13` unless another run
+`4b4d73c` (run `clean-14`) then ran to the end in 70 minutes and gave **SIGNOFF PASS** (29 checks passed, six of six planted faults caught) with every project check passing and the same figures as `clean-13` in `runs/signoff.csv`; 1.1 is signed off by that run, and the release run on its database (`release-14`) gave SIGNOFF PASS with 30 checks passed and the record compared. The figures below are from `clean-13` unless another run
 is named (`runs/release_1_1.rst` sets them against 1.0, and `runs/runs.rst` lists every run).
 
 ## Targets and results
@@ -77,8 +77,8 @@ proof and by simulation (`make table-compare`); the func and shift constraints; 
 scan, floorplan, power grid, placement, clock tree, routing and GDS; the hold repair by
 endpoint class (`runs/release_1_1.rst`); the ECO stage; the hand-off views and the
 timing-model check; one uninterrupted `make signoff` from a clean checkout of `4b4d73c`
-(`clean-14`, SIGNOFF PASS with every project check passing) and the release run on the
-database of `clean-13` (`release-13`, SIGNOFF PASS). `signoff/pending` is empty; the locked limits, testbench and cases
+(`clean-14`, SIGNOFF PASS with every project check passing) and the release runs on its
+database and on that of `clean-13` (`release-14` and `release-13`, SIGNOFF PASS). `signoff/pending` is empty; the locked limits, testbench and cases
 are equal to their locked copies, and the pending list stays empty, which the lock allows.
 
 Open, or covered only in part:
