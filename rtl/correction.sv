@@ -29,13 +29,21 @@ module correction (
   // area table
   logic [9:0]  area_q [64];
   logic        area_hit;
+  logic        area_table_clk;
   logic [63:0] area_clk;
 
   assign area_hit = cfg_addr[15:6] == 10'd1;
 
+  clock_gate u_area_gate (
+    .clk         (clk),
+    .enable      (cfg_write & area_hit),
+    .test_enable (test_enable),
+    .gated_clk   (area_table_clk)
+  );
+
   for (genvar entry = 0; entry < 64; entry++) begin : g_area_entry
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (area_table_clk),
       .enable      (cfg_write & area_hit & (cfg_addr[5:0] == 6'(entry))),
       .test_enable (test_enable),
       .gated_clk   (area_clk[entry])

@@ -27,6 +27,8 @@ module density #(
   logic         pipe_clk;
   logic         pipe_enable;
   logic         reciprocal_write;
+  logic         table_clk;
+  logic         reciprocal_table_clk;
   logic [127:0] density_clk;
   logic [31:0]  reciprocal_clk;
 
@@ -107,10 +109,17 @@ module density #(
   // saturate and write
   assign density_value = (|product_q[17:14]) ? 14'h3fff : product_q[13:0];
 
-  // density table, one gate per entry
+  // density table, a table gate above one gate per entry
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (product_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
   for (genvar entry = 0; entry < 128; entry++) begin : g_density_entry
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (product_valid_q & (product_index_q == 7'(entry))),
       .test_enable (test_enable),
       .gated_clk   (density_clk[entry])
@@ -138,9 +147,16 @@ module density #(
   // reciprocal table
   assign reciprocal_write = cfg_write & (cfg_addr[15:5] == 11'd0);
 
+  clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (reciprocal_write),
+    .test_enable (test_enable),
+    .gated_clk   (reciprocal_table_clk)
+  );
+
   for (genvar entry = 0; entry < 32; entry++) begin : g_reciprocal_entry
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (reciprocal_table_clk),
       .enable      (reciprocal_write & (cfg_addr[4:0] == 5'(entry))),
       .test_enable (test_enable),
       .gated_clk   (reciprocal_clk[entry])
