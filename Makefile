@@ -209,6 +209,22 @@ hold-estimate:
 	python3 scripts/hold_estimate.py build/hold_estimate/grt.csv build/hold_estimate/final.csv \
 		--output build/hold_estimate/hold_estimate.rst
 
+# clock power of a sign-off run by part of the clock network, with the parts classed on the
+# database that the run read; 1.1 has no table gates, so its builds take CLOCK_POWER_TABLE_GATES=
+CLOCK_POWER_ODB ?= $(FINAL_ODB)
+CLOCK_POWER_RUN ?= build/signoff/puc
+CLOCK_POWER_DIR ?= build/clock_power
+CLOCK_POWER_TABLE_GATES ?= u_density.u_table_gate.u_icg u_density.u_reciprocal_gate.u_icg u_correction.u_area_gate.u_icg
+CLOCK_POWER_ENTRY_GATES ?= 224
+.PHONY: clock-power
+clock-power:
+	mkdir -p $(CLOCK_POWER_DIR)
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_CLASSES=$(CLOCK_POWER_DIR)/classes.tsv \
+		CLOCK_POWER_TABLE_GATES="$(CLOCK_POWER_TABLE_GATES)" CLOCK_POWER_ENTRY_GATES=$(CLOCK_POWER_ENTRY_GATES) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 4 -exit scripts/clock_power.tcl
+	python3 scripts/clock_power.py $(CLOCK_POWER_DIR)/classes.tsv $(CLOCK_POWER_RUN) \
+		--output $(CLOCK_POWER_DIR)/clock_power.txt
+
 # ECO round on the routed database, written beside it as 7_eco; like the views, it never
 # rebuilds the database it starts from
 LOGS = build/flow/logs/asap7/puc/$(FLOW_VARIANT)
