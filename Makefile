@@ -180,7 +180,7 @@ signoff: views
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	exit $$status
 
-# the 1.0 and 1.1 table units compared by proof and by random simulation
+# the table units in rtl/ against those of releases 1.0 and 1.1, by proof and by random simulation
 .PHONY: table-compare
 table-compare:
 	tests/table_compare/run.sh

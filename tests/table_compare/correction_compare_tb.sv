@@ -36,7 +36,7 @@ module correction_compare_tb;
   wire  [63:0] old_cout_data;
   wire  [63:0] new_cout_data;
 
-  correction_1_0 u_old (
+  correction_old u_old (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (test_enable),
@@ -86,6 +86,7 @@ module correction_compare_tb;
   int cycles_wanted = 120000;
   int seed = 1;
   bit test_enable_writes = 1'b0;
+  string old_release = "old";
 
   // counts
   int cycle = 0;
@@ -104,11 +105,11 @@ module correction_compare_tb;
 
   // every output of both copies, once a cycle
   task automatic report(string kind);
-    $display("%s cycle %0d reset %b test_enable %b cfg_write %b cfg_addr %h footprint %0d: done %b/%b read %b %h/%b %h lookup_index %h/%h cfg_rdata %h/%h cout %b %h/%b %h (1.0/1.1)",
+    $display("%s cycle %0d reset %b test_enable %b cfg_write %b cfg_addr %h footprint %0d: done %b/%b read %b %h/%b %h lookup_index %h/%h cfg_rdata %h/%h cout %b %h/%b %h (%s/rtl)",
              kind, cycle, reset, test_enable, cfg_write, cfg_addr, u_old.s1_data_q[21:16],
              old_done, new_done, old_read_enable, old_read_address, new_read_enable, new_read_address,
              old_lookup_index, new_lookup_index, old_cfg_rdata, new_cfg_rdata,
-             old_cout_valid, old_cout_data, new_cout_valid, new_cout_data);
+             old_cout_valid, old_cout_data, new_cout_valid, new_cout_data, old_release);
   endtask
 
   always @(negedge clk) begin
@@ -208,6 +209,7 @@ module correction_compare_tb;
     void'($value$plusargs("cycles=%d", cycles_wanted));
     void'($value$plusargs("seed=%d", seed));
     test_enable_writes = $test$plusargs("test_enable_writes");
+    void'($value$plusargs("old_release=%s", old_release));
     void'($urandom(seed));
 
     // reset, then write every entry

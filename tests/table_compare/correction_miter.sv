@@ -30,7 +30,7 @@ module correction_miter (
   logic [63:0] old_cout_data;
   logic [63:0] new_cout_data;
 
-  correction_1_0 u_old (
+  correction_old u_old (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (test_enable),

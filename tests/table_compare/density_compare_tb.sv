@@ -29,7 +29,7 @@ module density_compare_tb #(
   wire  [31:0] old_cfg_rdata;
   wire  [31:0] new_cfg_rdata;
 
-  density_1_0 #(.PHI_COLUMNS(PHI_COLUMNS)) u_old (
+  density_old #(.PHI_COLUMNS(PHI_COLUMNS)) u_old (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (test_enable),
@@ -69,6 +69,7 @@ module density_compare_tb #(
   int cycles_wanted = 120000;
   int seed = 1;
   bit test_enable_writes = 1'b0;
+  string old_release = "old";
 
   // counts
   int cycle = 0;
@@ -89,11 +90,11 @@ module density_compare_tb #(
 
   // every output of both copies, once a cycle
   task automatic report(string kind);
-    $display("%s cycle %0d reset %b test_enable %b cfg_write %b cfg_addr %h lookup_index %0d product_valid %b product_index %0d: event_done %b/%b lookup_density %h/%h cfg_rdata %h/%h (1.0/1.1)",
+    $display("%s cycle %0d reset %b test_enable %b cfg_write %b cfg_addr %h lookup_index %0d product_valid %b product_index %0d: event_done %b/%b lookup_density %h/%h cfg_rdata %h/%h (%s/rtl)",
              kind, cycle, reset, test_enable, cfg_write, cfg_addr, lookup_index,
              u_old.product_valid_q, u_old.product_index_q,
              old_event_done, new_event_done, old_lookup_density, new_lookup_density,
-             old_cfg_rdata, new_cfg_rdata);
+             old_cfg_rdata, new_cfg_rdata, old_release);
   endtask
 
   always @(negedge clk) begin
@@ -200,6 +201,7 @@ module density_compare_tb #(
     void'($value$plusargs("cycles=%d", cycles_wanted));
     void'($value$plusargs("seed=%d", seed));
     test_enable_writes = $test$plusargs("test_enable_writes");
+    void'($value$plusargs("old_release=%s", old_release));
     void'($urandom(seed));
 
     // reset, then write every entry of both tables

@@ -23,7 +23,7 @@ module density_miter #(
   logic [31:0] old_cfg_rdata;
   logic [31:0] new_cfg_rdata;
 
-  density_1_0 #(.PHI_COLUMNS(PHI_COLUMNS)) u_old (
+  density_old #(.PHI_COLUMNS(PHI_COLUMNS)) u_old (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (test_enable),

@@ -4,7 +4,6 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd) || exit 1
 here=$root/tests/table_compare
 work=$root/build/table_compare
-release=fb9afa0
 cycles=${TABLE_COMPARE_CYCLES:-120000}
 seed=${TABLE_COMPARE_SEED:-1}
 
@@ -29,34 +28,48 @@ for tool in git sby yosys yosys-smtbmc z3 iverilog vvp; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 yosys -q -m slang -p 'help read_slang' > /dev/null 2>&1 || fail "yosys cannot load the slang frontend"
-git -C "$root" rev-parse --verify -q "$release^{commit}" > /dev/null || fail "commit $release of release 1.0 is not in the history"
-for unit in density correction; do
-  git -C "$root" cat-file -e "$release:rtl/$unit.sv" 2>/dev/null || fail "$release has no rtl/$unit.sv"
+
+# older releases, by folder suffix, commit and name
+releases="1_0:fb9afa0:1.0 1_1:4b4d73c:1.1"
+
+for entry in $releases; do
+  IFS=: read -r suffix commit name <<< "$entry"
+  git -C "$root" rev-parse --verify -q "$commit^{commit}" > /dev/null || fail "commit $commit of release $name is not in the history"
+  for unit in density correction; do
+    git -C "$root" cat-file -e "$commit:rtl/$unit.sv" 2>/dev/null || fail "$commit has no rtl/$unit.sv"
+  done
 done
 
 [ $self_test -eq 1 ] && work=$work/self_test
 rm -rf "$work"
-mkdir -p "$work/rtl_1_0" || fail "cannot make $work"
+mkdir -p "$work" || fail "cannot make $work"
 
-# release 1.0 units, renamed
-for unit in density correction; do
-  git -C "$root" show "$release:rtl/$unit.sv" | sed -E "s/^module $unit\b/module ${unit}_1_0/" > "$work/rtl_1_0/${unit}_1_0.sv"
-  grep -q "^module ${unit}_1_0\b" "$work/rtl_1_0/${unit}_1_0.sv" || fail "cannot rename module $unit of $release"
+# older units, renamed, one folder per release
+for entry in $releases; do
+  IFS=: read -r suffix commit name <<< "$entry"
+  mkdir -p "$work/rtl_$suffix"
+  for unit in density correction; do
+    git -C "$root" show "$commit:rtl/$unit.sv" | sed -E "s/^module $unit\b/module ${unit}_old/" > "$work/rtl_$suffix/${unit}_old.sv"
+    grep -q "^module ${unit}_old\b" "$work/rtl_$suffix/${unit}_old.sv" || fail "cannot rename module $unit of $commit"
+  done
 done
 
-# the proofs share the multiplier stages, so they must be the same text in both releases
+# the proofs share the multiplier stages, so they must be the same text in every release
 same_text() {
-  local file=$1 first=$2 last=$3
+  local suffix=$1 file=$2 first=$3 last=$4
   local old new
-  old=$(sed -n "/$first/,/$last/p" "$work/rtl_1_0/${file}_1_0.sv")
+  old=$(sed -n "/$first/,/$last/p" "$work/rtl_$suffix/${file}_old.sv")
   new=$(sed -n "/$first/,/$last/p" "$root/rtl/$file.sv")
   [ -n "$old" ] && [ "$old" = "$new" ]
 }
 
-same_text density '\/\/ multiply in two halves' 'product_q <= product_sum' \
-  || fail "the density multiplier stages differ between $release and rtl/, so the proof may not share them"
-same_text correction '\/\/ stage 3, product' 's3_product_q <=' \
-  || fail "the correction product stage differs between $release and rtl/, so the proof may not share it"
+for entry in $releases; do
+  IFS=: read -r suffix commit name <<< "$entry"
+  same_text "$suffix" density '\/\/ multiply in two halves' 'product_q <= product_sum' \
+    || fail "the density multiplier stages differ between $commit and rtl/, so the proof may not share them"
+  same_text "$suffix" correction '\/\/ stage 3, product' 's3_product_q <=' \
+    || fail "the correction product stage differs between $commit and rtl/, so the proof may not share it"
+done
 
 # both benches and the proof take the size of the block
 phi_columns=$(sed -n 's/^ *parameter int PHI_COLUMNS = \([0-9][0-9]*\).*/\1/p' "$root/rtl/puc.sv")
@@ -64,12 +77,12 @@ phi_columns=$(sed -n 's/^ *parameter int PHI_COLUMNS = \([0-9][0-9]*\).*/\1/p' "
 grep -q -- "-G PHI_COLUMNS=$phi_columns " "$here/density.sby" \
   || fail "density.sby does not prove at PHI_COLUMNS = $phi_columns, the value in rtl/puc.sv"
 
-# one folder per compare: both releases, the gate model, miter, bench and proof
+# one folder per compare: both units, the gate model, miter, bench and proof
 stage() {
-  local folder=$1 unit=$2 new_source=$3
+  local folder=$1 unit=$2 new_source=$3 suffix=$4
   mkdir -p "$folder"
   cp "$new_source" "$folder/$unit.sv" || return 1
-  cp "$work/rtl_1_0/${unit}_1_0.sv" "$root/rtl/clock_gate.sv" "$here/icg_model.sv" "$here/${unit}_miter.sv" "$here/${unit}_formal.v" "$here/$unit.sby" \
+  cp "$work/rtl_$suffix/${unit}_old.sv" "$root/rtl/clock_gate.sv" "$here/icg_model.sv" "$here/${unit}_miter.sv" "$here/${unit}_formal.v" "$here/$unit.sby" \
     "$here/${unit}_compare_tb.sv" "$folder/"
 }
 
@@ -86,13 +99,13 @@ prove() {
 
 # prints PASS or FAIL, and the figures to stderr
 simulate() {
-  local folder=$1 unit=$2 mode=$3
-  local plusargs="+cycles=$cycles +seed=$seed"
+  local folder=$1 unit=$2 mode=$3 name=$4
+  local plusargs="+cycles=$cycles +seed=$seed +old_release=$name"
   [ "$mode" = test_enable ] && plusargs="$plusargs +test_enable_writes"
   local size=""
   [ "$unit" = density ] && size="-P density_compare_tb.PHI_COLUMNS=$phi_columns"
   if ! (cd "$folder" && iverilog -g2012 $size -o "$unit.vvp" -s "${unit}_compare_tb" "${unit}_compare_tb.sv" \
-          "${unit}_1_0.sv" "$unit.sv" clock_gate.sv icg_model.sv > "iverilog.log" 2>&1); then
+          "${unit}_old.sv" "$unit.sv" clock_gate.sv icg_model.sv > "iverilog.log" 2>&1); then
     grep -v 'sorry: constant selects' "$folder/iverilog.log" >&2
     echo ERROR
     return
@@ -116,26 +129,30 @@ record() {
   local name=$1 got=$2 wanted=$3 seconds=$4
   local verdict=ok
   [ "$got" = "$wanted" ] || { verdict=WRONG; failures=$((failures + 1)); }
-  results+=("$(printf '%-44s %-8s wanted %-5s %4d s  %s' "$name" "$got" "$wanted" "$seconds" "$verdict")")
+  results+=("$(printf '%-58s %-8s wanted %-5s %4d s  %s' "$name" "$got" "$wanted" "$seconds" "$verdict")")
   echo "  $name: $got ($verdict, $seconds s)"
 }
 
+# every check of one unit in rtl/ (or a broken copy) against each older release
 run_checks() {
   local label=$1 unit=$2 source=$3 wanted=$4 tasks=$5 modes=$6
-  local folder=$work/$label
-  local start got
-  stage "$folder" "$unit" "$source" || fail "cannot stage $label"
-  for task in $tasks; do
-    echo "$label: proof, $task"
-    start=$SECONDS
-    got=$(prove "$folder" "$unit" "$task")
-    record "$label proof $task" "$got" "$wanted" $((SECONDS - start))
-  done
-  for mode in $modes; do
-    echo "$label: simulation, $mode, $cycles cycles"
-    start=$SECONDS
-    got=$(simulate "$folder" "$unit" "$mode")
-    record "$label simulation $mode" "$got" "$wanted" $((SECONDS - start))
+  local entry suffix commit name folder start got
+  for entry in $releases; do
+    IFS=: read -r suffix commit name <<< "$entry"
+    folder=$work/${label}_$suffix
+    stage "$folder" "$unit" "$source" "$suffix" || fail "cannot stage $label against $name"
+    for task in $tasks; do
+      echo "$label against $name: proof, $task"
+      start=$SECONDS
+      got=$(prove "$folder" "$unit" "$task")
+      record "$label against $name proof $task" "$got" "$wanted" $((SECONDS - start))
+    done
+    for mode in $modes; do
+      echo "$label against $name: simulation, $mode, $cycles cycles"
+      start=$SECONDS
+      got=$(simulate "$folder" "$unit" "$mode" "$name")
+      record "$label against $name simulation $mode" "$got" "$wanted" $((SECONDS - start))
+    done
   done
 }
 
