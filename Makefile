@@ -164,6 +164,11 @@ eco-hold-test: $(RESULTS)/6_final.odb
 drc-full:
 	FLOW_HOME=$(FLOW_HOME) scripts/drc_full.sh $(RESULTS)/7_eco.gds build/signoff/puc $(wildcard build/signoff/drc-seed*)
 
+# the same check on one clip with a planted M3.W.1 shape; passes only when the check fails there
+.PHONY: drc-full-self-test
+drc-full-self-test:
+	FLOW_HOME=$(FLOW_HOME) scripts/drc_full.sh --self-test $(RESULTS)/7_eco.gds build/signoff/puc $(wildcard build/signoff/drc-seed*)
+
 # full sign-off: every stage to GDS, the sign-off command and the project's own checks;
 # every check runs, and the target fails if any of them failed
 FINAL_ODB = $(RESULTS)/7_eco.odb

@@ -263,3 +263,107 @@ cell holds markers of those rules only at x = 11.44 um, the clip edge in the hal
 a fault of this check. It is not mended in this release, so window x0y0 stays unjudged and
 DRC over the whole die stays open for 1.1.
 
+The clip check mended (drc-clips-13b)
+=====================================
+
+The deck runs in deep mode, and a marker that lies wholly inside a sub-cell is reported in
+that cell, in the cell's own coordinates. ``drc_full.py`` read every marker as if it were
+in die coordinates. In the reports of ``drc-clips-13``, 41,274 of the 75,353 markers were of
+this kind, inside standard cells, the via cells of the grid and the router, and the cells
+that the clip cut at its edge. In every window but x0y0 they fell outside the window and
+were dropped without notice, and in x0y0 the markers of the cut cells fell inside it. The
+runs ``drc-clips-5`` and ``drc-clips-8`` had the same fault, so they judged only the markers
+of the clips' top cells. Those layouts were not run again.
+
+``drc_windows.py`` now flattens each clip before it is written, so the deck sees one cell and
+reports every marker in die coordinates. Moving the markers through the cell references
+in the report was rejected, because the report keeps only one example reference of a cell
+(in the x6y6 clip of ``drc-clips-13``, a grid via cell placed three times carries one
+reference). ``drc_full.py`` fails on a marker in any cell other than the clip's top cell
+or outside its clip, and now lists the markers of each window and the place of every
+marker of a failing rule. The rules and their judgement are unchanged. ``drc_full.sh``
+runs eight decks at a time, held to cores 0 to 7 by ``taskset`` (``DRC_FULL_JOBS``,
+``DRC_FULL_CPUS``). The deck sets ``threads(8)`` itself, but on the x0y0 clip it used
+101% of one core in deep mode.
+
+Two windows that sign-off drew (x6y2 and x10y8, windows 0 and 1 of the default draw) were
+put through the same clip and deck steps and compared with sign-off's own reports of them.
+Their 474 and 438 markers matched by rule and position, and the clip added only two
+ACTIVE.LUP.1 markers in x6y2.
+
+Self-test
+---------
+
+``make drc-full-self-test`` (``drc_full.sh --self-test``) clips the window nearest the die
+centre that no draw reached, gives one standard cell in it a copy of its own with an M3
+shape 12 nm wide and 216 nm long, clear of other M3 by 0.1 um, and runs the deck and the
+check on that clip. It passes only if the check fails with an M3.W.1 marker on the planted
+shape in that window. The shape sits in a sub-cell, so a marker left in cell coordinates
+would miss it. Run ``drc-self-test-13`` on the 1.1 inputs below (71 s)::
+
+    drc_windows: planted M3.W.1 on 30/0 at [64.378, 58.077, 64.39, 58.293] um in x6y6, inside DECAPx10_ASAP7_75t_L$1 (a copy of DECAPx10_ASAP7_75t_L at m0 *1 63.774,58.32)
+      M3.W.1                        1        1  NOT SEEN: a draw would judge it
+      x6y6    M3.W.1 at (64.3840, 58.1850)
+    drc_full: FAIL, markers of M3.W.1 beyond the rules that the draws showed and passed
+    drc_full: self-test PASS, the check failed on the M3.W.1 planted at [64.378, 58.077, 64.39, 58.293] um in x6y6, with 1 marker of it centred at (64.3840, 58.1850)
+
+The full run below has no M3.W.1 marker in x6y6. The self-test was seen to fail three ways
+on altered copies of the scripts: without the flattening, the check stopped on a GATE.AUX.3
+marker in the sub-cell ``DECAPx10_ASAP7_75t_L$19``; without the flattening and without the
+sub-cell test, the check passed x6y6 with 14 markers and the self-test failed for want of
+the planted marker; with a legal 24 nm shape, the check passed and the self-test failed.
+
+Release 1.1 (drc-clips-13b)
+---------------------------
+
+``make drc-full`` on the ``clean-13`` layout (``7_eco.gds``, digest ``eb100ab0e11e``) and the
+seven draws of ``drc-draws-13`` (the default and seeds 7, 13, 20, 22, 31 and 45), linked
+read-only into ``build/flow/results/asap7/puc/closure`` and ``build/signoff``. It took
+4 min 53 s, of which the deck took 257 s on the 72 clips. The check passes::
+
+    drc_full: the deck ran 258 rules on 72 flat clips with a halo of 1.5 um, 72 windows that no draw reached
+    drc_full: 7 draws reached 132 of 204 windows, listed 15 rules as unjudged and passed 10 more in their window reports
+      x0y0      527  V2.M3.AUX.2 56, V4.M5.AUX.2 112, V5.M6.AUX.2 16, V6.M7.AUX.2 112, V7.M8.AUX.2 231
+      x4y0      531  ACTIVE.LUP.1 2, LIG.S.4-5 60, M1.S.2 59, M1.S.6 1, M4.S.5 8, V0.S.1 5, V1.S.4 8, V2.M3.AUX.2 56, V4.M5.AUX.2 112, V5.M6.AUX.2 17, V6.M7.AUX.2 56, V7.M8.AUX.2 147
+      x1y3      174  V4.M5.AUX.2 150, V5.M6.AUX.2 24
+    drc_full: 22514 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+=====================================  =====================  =====================
+Clips of the 72 windows                ``drc-clips-13``       ``drc-clips-13b``
+=====================================  =====================  =====================
+clips                                  hierarchical           flat
+markers in sub-cells                   41,274 of 75,353       none
+markers counted in the windows         476                    22,514
+rules that no draw showed              12, all in x0y0        none
+result                                 FAIL                   PASS
+=====================================  =====================  =====================
+
+Every marker counted in a window lies at least 1.5 um from a clip edge, or on the die's own
+edge, so only a rule that reaches further than the halo can be made by the clip. Each was
+placed on the layout by the cells under its centre.
+
+=============================================  =======  =======  ==============================================  ===============================
+Rules                                          Markers  Windows  Where they lie                                  Verdict
+=============================================  =======  =======  ==============================================  ===============================
+V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2,         20,495   72       via arrays of the power grid (rail stacks and   real, of rules listed as stock
+V6.M7.AUX.2, V7.M8.AUX.2                                         the M5 to M8 strap arrays), some router vias
+LIG.S.4-5, M1.S.2, M1.S.6, V0.S.1, V1.S.4      1,875    43       inside kit cells, mostly ``SDFHx1``, also       real, of rules listed as stock
+                                                                 ``OAI21x1``, ``AOI21x1`` and ``ICGx4``
+M4.S.3, M4.S.4, M4.S.5, M5.S.5                 132      25       routed M4 and M5 wires and their vias           real, of rules listed as stock
+ACTIVE.LUP.1                                   12       6        each spans its whole clip, which holds no tap   clip artifact, not judged
+=============================================  =======  =======  ==============================================  ===============================
+
+The ACTIVE.LUP.1 markers lie in x4y0, x8y0, x8y1, x13y3, x11y4 and x6y6. None of those
+clips holds a ``TAPCELL_ASAP7_75t_L``, while every row with standard cells has tap cells,
+and no point of those clips is farther than 24.1 um along its row from the centre of a tap
+cell in the same row, within the rule's 30 um. That figure comes from a short reading of the
+GDS, not from the deck. A run of the rule alone on flat clips with a 31.5 um halo was tried,
+but its sessions grew to 8 to 18 GB each, and it was stopped without a result.
+
+The twelve rules that ``drc-clips-13`` placed in x0y0 still appear in the flat x0y0 clip,
+but only on its north and east edges (y near 11.0 um and x near 11.44 um), in the halo. The
+flow's deck has now been run on every window of the 1.1 layout, with no marker of a rule
+beyond those that the draws showed and passed. ACTIVE.LUP.1 stays unjudged on clips, and
+this check remains the project's own stand-in for the windows that sign-off does not draw.

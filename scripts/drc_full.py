@@ -16,7 +16,14 @@ in the deck's reports of the windows it drew and passed without listing them (as
 at a one-site filler between two cells). A rule whose reach is longer than the halo
 (CLIP_BLIND) cannot be judged on a clip and is reported as not judged.
 
+Every clip is flat (drc_windows.py), so the deck reports every marker in the top cell in
+die coordinates, and a marker in a sub-cell or outside its clip fails the check.
+
 It does not judge the stock rules: their markers are counted by rule, and nothing more.
+
+With --self-test the folder holds one clip with a planted M3.W.1 shape (drc_windows.py
+--plant), and the run passes only if the check fails with a marker of that rule on the
+planted shape, in the planted window.
 """
 import argparse
 import json
@@ -32,6 +39,7 @@ import drc_coverage  # noqa: E402
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?(?:e-?[0-9]+)?"
 POINT = re.compile(rf"({NUMBER}),({NUMBER})")
 VALUE_KINDS = ("polygon", "edge-pair", "edge", "box")
+EDGE_UM = 0.001
 
 
 # rules whose reach is longer than a clip's halo, with the reason
@@ -45,8 +53,12 @@ class FullError(Exception):
     pass
 
 
-def read_markers(path, window):
-    """Rule of each marker whose centre lies in the window (left, bottom, right, top, um)."""
+def read_markers(path, window, clip=None):
+    """Rule and centre of each marker whose centre lies in the window (left, bottom, right, top, um).
+
+    With the clip box, the report must come from a flat clip: every marker in the top cell
+    and inside the clip.
+    """
     try:
         tree = ElementTree.parse(path)
     except (OSError, ElementTree.ParseError) as error:
@@ -54,6 +66,7 @@ def read_markers(path, window):
     root = tree.getroot()
     if root.tag != "report-database":
         raise FullError(f"{path}: not a report database")
+    top_cell = root.findtext("top-cell") or ""
     # a category is named by its rule; the deck writes M1.S.2 under a blank name, with the
     # rule at the head of its description
     names = {}
@@ -72,6 +85,9 @@ def read_markers(path, window):
         if category not in names:
             raise FullError(f"{path}: item {number} has the unknown category {category!r}")
         rule = names[category]
+        if clip is not None and item.findtext("cell") != top_cell:
+            raise FullError(f"{path}: item {number} ({rule}) lies in the sub-cell {item.findtext('cell')}, "
+                            f"in its own coordinates, so the clip was not flat")
         values = [value.text or "" for value in item.iterfind("values/value")]
         if not values:
             raise FullError(f"{path}: item {number} ({rule}) has no shape")
@@ -85,10 +101,13 @@ def read_markers(path, window):
                 ys.append(float(y))
         if not xs:
             raise FullError(f"{path}: item {number} ({rule}): no coordinates in {values[0][:60]!r}")
+        if clip is not None and (min(xs) < clip[0] - EDGE_UM or min(ys) < clip[1] - EDGE_UM
+                                 or max(xs) > clip[2] + EDGE_UM or max(ys) > clip[3] + EDGE_UM):
+            raise FullError(f"{path}: item {number} ({rule}) at ({min(xs)}, {min(ys)}) lies outside its clip")
         centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
         left, bottom, right, top = window
         if left <= centre[0] < right and bottom <= centre[1] < top:
-            markers.append(rule)
+            markers.append((rule, centre))
     return rules, markers
 
 
@@ -116,6 +135,8 @@ def main():
     parser.add_argument("--windows", type=Path, required=True,
                         help="folder of drc_windows.py with a report WINDOW.lyrdb and log WINDOW.log for each clip")
     parser.add_argument("--gds", type=Path, required=True, help="the GDS that the clips and the draws come from")
+    parser.add_argument("--self-test", action="store_true",
+                        help="the clip holds a planted shape (drc_windows.py --plant); pass only if the check fails on it")
     parser.add_argument("folders", nargs="+", type=Path, help="signoff output folders of drc draws")
     arguments = parser.parse_args()
 
@@ -149,35 +170,49 @@ def main():
             reached.update(drc_coverage.cell_name(cell) for cell in result["cells"])
             for window in sorted((folder / "drc").glob("window*.lyrdb")):
                 _, markers = read_markers(window, (-1e9, -1e9, 1e9, 1e9))
-                passed_unlisted.update(markers)
+                passed_unlisted.update(rule for rule, _ in markers)
 
         # every window that no draw reached needs its clip
         names = {drc_coverage.cell_name((column, row)) for row in range(grid.rows) for column in range(grid.columns)}
         missing = sorted(names - reached - set(clips["windows"]))
-        if missing:
+        planted = clips.get("planted")
+        if arguments.self_test:
+            if not planted or list(clips["windows"]) != [planted["window"]]:
+                raise FullError(f"{listing}: no planted shape, or clips other than its window")
+        elif planted:
+            raise FullError(f"{listing}: the clips hold a planted shape, so they serve only --self-test")
+        elif missing:
             raise FullError(f"no clip for the windows {' '.join(missing)}, which no draw reached")
 
         by_rule = Counter()
         windows_with = Counter()
+        by_window = {}
         rule_count = None
-        for name, clip in sorted(clips["windows"].items()):
+        for name, clip in sorted(clips["windows"].items(), key=lambda entry: window_order(entry[0])):
             log = arguments.windows / f"{name}.log"
             if not log.exists() or "Total elapsed" not in log.read_text():
                 raise FullError(f"{log}: missing, or the deck did not end")
-            rules, markers = read_markers(arguments.windows / f"{name}.lyrdb", clip["window_um"])
+            window = list(clip["window_um"])
+            # the last column and row keep the die's own edge
+            if abs(window[2] - die[2]) < EDGE_UM:
+                window[2] += EDGE_UM
+            if abs(window[3] - die[3]) < EDGE_UM:
+                window[3] += EDGE_UM
+            rules, markers = read_markers(arguments.windows / f"{name}.lyrdb", window, clip["clip_um"])
             if rule_count is None:
                 rule_count = len(rules)
             elif len(rules) != rule_count:
                 raise FullError(f"{name}: {len(rules)} rules, where other clips have {rule_count}")
-            by_rule.update(markers)
-            windows_with.update(set(markers))
+            by_window[name] = markers
+            by_rule.update(rule for rule, _ in markers)
+            windows_with.update({rule for rule, _ in markers})
     except (FullError, drc_coverage.CoverageError, OSError) as error:
         print(f"drc_full: FAIL {error}")
         return 1
 
     unreached = len(names - reached)
-    print(f"drc_full: the deck ran {rule_count} rules on {len(clips['windows'])} clips with a halo of "
-          f"{clips['halo_um']} um, {unreached} of them windows that no draw reached")
+    print(f"drc_full: the deck ran {rule_count} rules on {len(clips['windows'])} flat clips with a halo of "
+          f"{clips['halo_um']} um, {unreached} windows that no draw reached")
     print(f"drc_full: {len(arguments.folders)} draws reached {len(reached)} of {grid.size} windows, "
           f"listed {len(unjudged)} rules as unjudged and passed {len(set(passed_unlisted) - set(unjudged))} "
           f"more in their window reports")
@@ -196,15 +231,47 @@ def main():
             verdict = "NOT SEEN: a draw would judge it"
             failed.append(rule)
         print(f"  {rule:<22} {by_rule[rule]:>8} {windows_with[rule]:>8}  {verdict}")
+
+    print("drc_full: markers by window")
+    for name, markers in by_window.items():
+        counts = Counter(rule for rule, _ in markers)
+        listed = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "none"
+        print(f"  {name:<7} {len(markers):>5}  {listed}")
+    for name, markers in by_window.items():
+        for rule, (x, y) in markers:
+            if rule in failed:
+                print(f"  {name:<7} {rule} at ({x:.4f}, {y:.4f})")
     print(f"drc_full: {sum(by_rule.values())} markers in the clipped windows")
+
     if failed:
         print(f"drc_full: FAIL, markers of {', '.join(failed)} beyond the rules that the draws showed and passed")
+    else:
+        if blind:
+            print(f"drc_full: not judged on clips: {', '.join(blind)}")
+        print("drc_full: PASS, every other marker in the clipped windows is of a rule that the draws "
+              "showed and passed")
+    if arguments.self_test:
+        return self_test(planted, by_window, failed)
+    return 1 if failed else 0
+
+
+def self_test(planted, by_window, failed):
+    left, bottom, right, top = planted["box_um"]
+    found = [(x, y) for rule, (x, y) in by_window[planted["window"]]
+             if rule == planted["rule"] and left - EDGE_UM <= x <= right + EDGE_UM
+             and bottom - EDGE_UM <= y <= top + EDGE_UM]
+    where = f"{planted['rule']} planted at {planted['box_um']} um in {planted['window']}"
+    if planted["rule"] not in failed or not found:
+        print(f"drc_full: self-test FAIL, the check did not fail on a marker of the {where}")
         return 1
-    if blind:
-        print(f"drc_full: not judged on clips: {', '.join(blind)}")
-    print("drc_full: PASS, every other marker in the clipped windows is of a rule that the draws "
-          "showed and passed")
+    print(f"drc_full: self-test PASS, the check failed on the {where}, with {len(found)} marker of it "
+          f"centred at ({found[0][0]:.4f}, {found[0][1]:.4f})")
     return 0
+
+
+def window_order(name):
+    column, row = re.fullmatch(r"x(\d+)y(\d+)", name).groups()
+    return int(row), int(column)
 
 
 if __name__ == "__main__":
