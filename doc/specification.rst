@@ -293,14 +293,17 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper, w
 ``scan_en`` on their test enable. The 18 SRAM port gates and the 224 table entry gates are
 resized to ``ICGx4_ASAP7_75t_SL`` by the flow before the clock tree, because an ``ICGx1``
 takes about 150 ps with a 314 ps slew into the 25 fF SRAM clock pin, and about 100 ps into
-the 10 to 16 flops of a table entry.
+the 10 to 16 flops of a table entry. The three table gates take the same cell, because each
+drives a branch of buffers.
 
 =========================================  =====  ================================================
 Gated clock                                Gates  Enable
 =========================================  =====  ================================================
 each bank read and write port              16     that port's enable for the edge
 each cluster RAM port                      2      chip enable for the edge
-each density, reciprocal and area entry    224    table write and the entry's address decode
+density, reciprocal and area tables        3      table write (``product_valid_q``,
+                                                  ``reciprocal_write``, ``cfg_write`` and area hit)
+each table entry, below its table gate     224    table write and the entry's address decode
 status counters                            1      any increment, or ``core_reset``
 sort, density and correction pipelines     3      any stage valid, or ``core_reset``
 =========================================  =====  ================================================
@@ -396,15 +399,26 @@ total                                    310 ps
 spare against the 350 ps limit           40 ps
 =======================================  ========
 
-Every sink passes exactly one gate level, or an ungated branch balanced to the same delay.
-Four gates (status counters and the three pipelines) sit at trunk taps, and the tree below
-each is built and balanced with the rest. Each SRAM port gate drives only its own clock pin
-(25 fF), so a bank adds no load to a common leaf. Each of the 224 table entries has a gate of
-its own, which drives that entry's 10 to 16 flops directly, so a table write clocks one entry
-only. The SRAM port gates and the entry gates leave the tree before it is built, because the
-builder gave each entry gate a small tree of three buffers, and each entry gate is placed at
-the centre of its flops. Skew is measured again after the SRAM clock pins are
-attached. ``scripts/clock_check.tcl`` measures insertion delay and skew at SS over every
+Every sink passes exactly one gate level, or an ungated branch balanced to the same delay,
+except the table entries. Four gates (status counters and the three pipelines) sit at trunk
+taps, and the tree below each is built and balanced with the rest. Each SRAM port gate drives
+only its own clock pin (25 fF), so a bank adds no load to a common leaf. Skew is measured
+again after the SRAM clock pins are attached.
+
+The table entries are the one exception, from release 1.2. Each of the density, reciprocal
+and area tables has a table gate enabled by its write, and below it one gate per entry,
+enabled by that entry's address decode, which drives the entry's 10 to 16 flops directly. A
+table flop therefore passes two gate levels, and the entry gates' clock pins toggle only in
+write cycles. The table gates and the SRAM port gates leave the tree before it is built,
+because the builder gave each gate below them a small tree of its own. Each entry gate is
+placed at the centre of its flops and each table gate at the centre of its branch, beside
+its table in the south half. ``flow/clock.tcl`` then builds each branch: one ``BUFx12f`` for
+every group of at most 16 entry gates that meets the wire bound below, and for the density
+table, whose eight branch buffers span 72 um, a second level of two buffers, because an
+``ICGx4`` into all eight gave 111 ps of slew at SS. Each table gate is then tried on every net
+between its first tap and the port buffer, and is kept on the one that gives the narrowest
+range of arrivals over all sinks, the mid-range of its flops nearest to that of the others
+among taps within 2 ps of it. ``scripts/clock_check.tcl`` measures insertion delay and skew at SS over every
 register and macro clock pin and fails ``make signoff`` when either is over.
 
 The tree is built to a slew of at most 100 ps at SS on every pin of the clock network, well
@@ -422,11 +436,9 @@ the loads by halves into groups that meet the bound and gives each group a copy 
 branch buffer on the same input net, so that the depth of the tree stays the same. The
 port buffer keeps its place at the pin and gets a repeater halfway to its loads.
 
-Each SRAM port gate and each entry gate hangs on the input net of the branch buffer that
-drives the nearest ungated leaf buffer, because an ``ICGx4`` into the 25 fF pin, or into an
-entry's flops, takes about as long as a branch and a leaf buffer together. The entry gates
-load those nets with up to 168 pins, which the wire bound above then splits among copies of
-the branch buffer. The builder balances the ungated register tree against the
+Each SRAM port gate hangs on the input net of the branch buffer that drives the nearest
+ungated leaf buffer, because an ``ICGx4`` into the 25 fF pin takes about as long as a branch
+and a leaf buffer together. The builder balances the ungated register tree against the
 gated ones with a chain of delay buffers before these edits, so a chain buffer is taken out
 while the mid-range of the sinks below it lies later than that of the other sinks by more
 than half its delay.
@@ -681,6 +693,9 @@ Release  Commit       Change and reason
 1.1      ``7948323``  one clock gate per table entry (density, reciprocal and area), so
                       the entry flops take the write data without a load multiplexer and
                       a table write clocks one entry only
+1.2      ``c5b620c``  each table's gate of 1.0 restored above its entry gates, enabled by
+                      the table's write, so the entry gates are clocked only in write
+                      cycles
 =======  ===========  ====================================================================
 
 The reason for the 1.1 change is in two reports of release 1.0. The size report of
@@ -689,6 +704,13 @@ most of them load multiplexers on the 2,944 table bits, and the power report of 
 ``clean-8`` gave 29.4 mW at SS with the whole density table clocked at each of the 128
 writes of an event, though one entry changes. The 1.0 and 1.1 table units are compared in
 ``tests/table_compare`` by proof and by simulation.
+
+The reason for the 1.2 change is the power record of release 1.1. With one gate level, the
+224 entry gates put their 2.2 fF clock pins on the free-running clock, about 0.49 pF
+toggling in every cycle, and the power at SS on the workload rose to 29.47 mW against the
+29.41 mW of 1.0. Below a table gate they toggle only in write cycles, 32 in 506 cycles for
+the density table and only on register-port writes for the other two. The 1.2 units are
+compared with those of 1.0 and 1.1 in the same tests.
 
 Verification
 ============

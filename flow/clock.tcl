@@ -261,6 +261,59 @@ proc split_wide_tree_nets {} {
   return $changed
 }
 
+# table branches
+# Each table gate drives its entry gates through buffers, one for every group of at most 16
+# entry gates that passes the wire bound from its centre, so every entry gate of a table
+# sits at the same depth. An ICGx4 into the eight branch buffers of the density table, spread
+# over 72 um, gave 111 ps of slew at SS, so a gate with more than four branch buffers drives
+# them through a second level, four to a buffer. The table gate then moves to the centre of
+# its loads.
+proc table_groups {loads size} {
+  set groups {}
+  foreach group [tree_split_groups $loads] {
+    while {[llength $group] > $size} {
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend groups {*}[table_groups [lrange $sorted 0 [expr {$half - 1}]] $size]
+      set group [lrange $sorted $half end]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc buffer_table_groups {net size} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [table_groups [tree_net_loads $net] $size]
+  foreach group $groups {
+    lassign [tree_group_center $group] x y
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $::split_cell -load_pins [lmap load $group {lindex $load 3}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name table_branch_buffer -net_name table_branch_net
+    [[sta::sta_to_db_pin [lindex $group 0 3]] getNet] setSigType CLOCK
+  }
+  return [llength $groups]
+}
+
+foreach entry $::table_gates {
+  set gate [$block findInst [lindex $entry 0]]
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set branches [buffer_table_groups $gated 16]
+  set upper 0
+  if {$branches > 4} {
+    set upper [buffer_table_groups $gated 4]
+  }
+  $gate setLocation {*}[tree_group_center [tree_net_loads $gated]]
+  utl::info FLW 950 "[lindex $entry 0]: $branches branch buffers, $upper above them"
+}
+detailed_placement
+
 # the buffers that a split adds load their driver's net in turn, so the pass repeats
 set ::clock_clones 0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -358,6 +411,83 @@ proc remove_late_chain_buffer {} {
   return 0
 }
 
+# table gate taps
+# The builder balanced its tree without the table branches, which hold two gates and a buffer.
+# Each table gate is tried on every net on the way from its first tap to the port buffer. It
+# stays on the one that gives the narrowest range of arrivals over its flops and the other
+# sinks together, and among those within 2 ps of it, on the one that brings the mid-range
+# of its flops nearest to that of the others. The three gates see each other's taps, so the
+# choice is made twice.
+proc tap_candidates {net} {
+  set block [ord::get_db_block]
+  set port_net [[[[lindex [[$block findNet clk] getITerms] 0] getInst] findITerm Y] getNet]
+  set candidates [list $net]
+  while {$net ne $port_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend candidates $net
+  }
+  return $candidates
+}
+
+proc sink_arrivals {sinks} {
+  set arrivals {}
+  foreach sink $sinks {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc place_table_taps {} {
+  set block [ord::get_db_block]
+  set all_sinks [tree_sinks [[$block findBTerm clk] getNet]]
+  foreach entry $::table_gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set clock_pin [$gate findITerm CLK]
+    set own [tree_sinks [[$gate findITerm GCLK] getNet]]
+    set own_set [dict create {*}[concat {*}[lmap sink $own {list $sink 1}]]]
+    set others [lmap sink $all_sinks {expr {[dict exists $own_set $sink] ? [continue] : $sink}}]
+    if {![dict exists $::table_taps [lindex $entry 0]]} {
+      dict set ::table_taps [lindex $entry 0] [tap_candidates [$clock_pin getNet]]
+    }
+    set tries {}
+    foreach candidate [dict get $::table_taps [lindex $entry 0]] {
+      $clock_pin disconnect
+      $clock_pin connect $candidate
+      estimate_parasitics -placement
+      set own_arrivals [sink_arrivals $own]
+      set other_arrivals [sink_arrivals $others]
+      if {[llength $own_arrivals] != [llength $own]} {
+        utl::error FLW 951 "[lindex $entry 0] on [$candidate getName]: [llength $own_arrivals] of [llength $own] flops timed"
+      }
+      lassign [list [tcl::mathfunc::min {*}$own_arrivals] [tcl::mathfunc::max {*}$own_arrivals]] own_min own_max
+      lassign [list [tcl::mathfunc::min {*}$other_arrivals] [tcl::mathfunc::max {*}$other_arrivals]] other_min other_max
+      set span [expr {max($own_max, $other_max) - min($own_min, $other_min)}]
+      set offset [expr {abs(($own_min + $own_max) / 2.0 - ($other_min + $other_max) / 2.0)}]
+      lappend tries [list $candidate $span $offset]
+      utl::info FLW 952 [format "%s on %s: flops %.1f to %.1f ps, others %.1f to %.1f ps" [lindex $entry 0] \
+        [$candidate getName] $own_min $own_max $other_min $other_max]
+    }
+    set narrowest [tcl::mathfunc::min {*}[lmap try $tries {lindex $try 1}]]
+    set near [lmap try $tries {expr {[lindex $try 1] <= $narrowest + 2.0 ? $try : [continue]}}]
+    lassign [lindex [lsort -real -index 2 $near] 0] best span offset
+    $clock_pin disconnect
+    $clock_pin connect $best
+    utl::info FLW 953 [format "%s on %s, sink range %.1f ps, mid-range %.1f ps from the others'" [lindex $entry 0] \
+      [$best getName] $span $offset]
+  }
+}
+
+set ::table_taps {}
+place_table_taps
+place_table_taps
+estimate_parasitics -placement
 while {[remove_late_chain_buffer]} {
 }
 detailed_placement

@@ -36,38 +36,63 @@ if {[llength $::sram_port_gates] != 18} {
 }
 
 # table entry gates
-# Each table entry has a gate of its own, which drives only that entry's flops. Left on the
-# tree, each gate got a small tree of three buffers below it, so the gates leave the tree like
-# the SRAM port gates and are hung on it by flow/clock.tcl. Each gate is placed at the centre
-# of its flops first. An ICGx1 took about 100 ps into its 10 to 16 flops, 40 to 70 ps after
-# the other registers, and an LVT ICGx2 gave its flops 87 ps of clock slew at TT, over
-# sign-off's 60 ps, so the entry gates take the port gates' SLVT ICGx4.
-set entry_gate_master $port_gate_master
-set ::table_gates {}
-foreach inst [$block getInsts] {
-  if {![regexp {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
-    continue
-  }
-  set gate_clock [$inst findITerm CLK]
-  set gated [[$inst findITerm GCLK] getNet]
+# Each table entry has a gate of its own, which drives only that entry's flops and hangs
+# below its table's gate. Each entry gate is placed at the centre of its flops. An ICGx1 took
+# about 100 ps into its 10 to 16 flops, and an LVT ICGx2 gave its flops 87 ps of clock slew
+# at TT, over sign-off's 60 ps, so the entry gates take the port gates' SLVT ICGx4.
+proc load_centre {net} {
   set sum_x 0
   set sum_y 0
-  set sinks 0
-  foreach iterm [$gated getITerms] {
+  set loads 0
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
-      incr sinks
+      incr loads
     }
   }
-  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  return [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+}
+
+set entry_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+    continue
+  }
+  $inst setLocation {*}[load_centre [[$inst findITerm GCLK] getNet]]
+  $inst swapMaster $port_gate_master
+  incr entry_gates
+}
+utl::info FLW 944 "$entry_gates table entry gates placed at their flops"
+if {$entry_gates != 224} {
+  utl::error FLW 945 "expected 224 table entry gates, found $entry_gates"
+}
+
+# table gates
+# The table gates leave the tree with their entry gates below them, because the builder
+# put a tree of its own below each gate; flow/clock.tcl builds the branch to the entry gates
+# and hangs each table gate on the register tree. Each table gate is placed at the centre of
+# its entry gates.
+set ::table_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {\.u_(table|reciprocal|area)_gate\.u_icg$} [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 947 "[$inst getName] drives [[$iterm getInst] getName], which is not an entry gate"
+    }
+  }
+  $inst setLocation {*}[load_centre $gated]
+  set gate_clock [$inst findITerm CLK]
   lappend ::table_gates [list [$inst getName] [[$gate_clock getNet] getName]]
   $gate_clock disconnect
-  $inst swapMaster $entry_gate_master
+  $inst swapMaster $port_gate_master
 }
-utl::info FLW 944 "[llength $::table_gates] table entry gates taken off the tree"
-if {[llength $::table_gates] != 224} {
-  utl::error FLW 945 "expected 224 table entry gates, found [llength $::table_gates]"
+utl::info FLW 948 "[llength $::table_gates] table gates taken off the tree"
+if {[llength $::table_gates] != 3} {
+  utl::error FLW 949 "expected 3 table gates, found [llength $::table_gates]"
 }
 detailed_placement

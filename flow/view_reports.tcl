@@ -180,6 +180,41 @@ foreach clock [all_clocks] {
 }
 close $output
 
+# clock-gating checks of the two table gate levels
+set gate_levels {
+  "table gates" {\.u_(table|reciprocal|area)_gate\.u_icg$}
+  "table entry gates" {\.g_\w+_entry\\?\[\d+\\?\]\.u_gate\.u_icg$}
+}
+set output [open $report a]
+foreach {level pattern} $gate_levels {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend pins [get_pins [string map {\\ ""} "[$inst getName]/ENA"]]
+    }
+  }
+  if {[llength $pins] == 0} {
+    lappend failures "no $level found"
+    continue
+  }
+  set setup [lmap pin $pins {get_property $pin slack_max}]
+  set hold [lmap pin $pins {get_property $pin slack_min}]
+  set timed [lmap slack [concat $setup $hold] {expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : [continue]}}]
+  if {[llength $timed] != 2 * [llength $pins]} {
+    puts $output [format "%s: %d enable pins, %d of %d checks timed" $level [llength $pins] [llength $timed] [expr {2 * [llength $pins]}]]
+  } else {
+    puts $output [format "%s: %d enable pins, worst clock-gating setup slack %.1f ps, hold slack %.1f ps" $level \
+      [llength $pins] [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+  }
+  close $output
+  section "$level, worst clock-gating setup path"
+  report_checks -path_delay max -to $pins -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+  section "$level, worst clock-gating hold path"
+  report_checks -path_delay min -to $pins -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+  set output [open $report a]
+}
+close $output
+
 section "slew, capacitance and fanout"
 report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
