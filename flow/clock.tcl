@@ -516,6 +516,17 @@ estimate_parasitics -placement
 hold_repair $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 read_mode func
+
+# design repair with scan_mode free
+# Both modes hold scan_mode by case analysis, so repair never sees the nets that it holds
+# constant, while sign-off checks their slew as well: in the first layout of release 1.2 a
+# NAND2x1 behind scan_mode drove five loads at 373 ps at SS, over the 320 ps limit. scan_en
+# stays held, because its own tree is built before global route.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+read_mode func
 estimate_parasitics -placement
 check_placement -verbose
 
