@@ -141,6 +141,11 @@ clean-14                make signoff at         +25.0      0          +7.7      
                         4b4d73c, PASS
 release-14              release run on          +25.0      0          +7.7       0            0       30 passed, record
                         clean-14, PASS                                                                compared
+v12a                    global route, first     -10.6      -37.2      +9.3       0            -       43,219; table gates
+                        1.2 tree                                                                      on late taps
+v12b                    make signoff from the   +21.8      0          +8.0       0            0       43,188; 28.82 mW;
+                        tree on, FAIL                                                                 slew 373 ps behind
+                        (electrical)                                                                  scan_mode
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -189,3 +194,12 @@ setup margin. The power-recovery trials took SLVT cells of the ``v11a`` database
 cell by cell and by batches, and judged each with sign-off's power check. ``clean-9`` and
 ``clean-11`` were stopped early, when a preview showed a fault that they carried.
 ``drc-draws-13`` and ``drc-clips-13`` are recorded in ``drc_coverage.rst``.
+
+The 1.2 runs are recorded in ``release_1_2.rst``. ``v12a`` took the first 1.2 tree to global
+route with 12 threads. Its table gates were tapped one at a time, each against the others
+still on their first taps, so two tables landed late and the mean clock arrival that the
+port budgets count from rose, and the deposit inputs missed setup. ``v12b`` chose the taps
+twice and gave the density table a second branch level. It was built from the same
+placement to the routed database and through ``make signoff`` in a working copy, and failed
+only sign-off's electrical check, on one net behind ``scan_mode`` at 373 ps of slew at SS.
+
