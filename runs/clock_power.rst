@@ -7,7 +7,7 @@ the density (128), reciprocal (32) and area (64) tables has its own entry gate, 
 entry gates hang on branch nets of the free-running clock beside the other registers. Release
 1.2 puts a table gate (``u_density.u_table_gate.u_icg``, ``u_density.u_reciprocal_gate.u_icg``,
 ``u_correction.u_area_gate.u_icg``, as named in the 1.0 netlist) above the entry gates of each
-table, with the branch buffers that the tree builder adds below it.
+table, with the branch buffers that ``flow/clock.tcl`` adds below it.
 
 Method
 ------
@@ -130,13 +130,70 @@ buffers out because their number is not known before the tree is built.
 Release 1.2, measured
 ---------------------
 
-This section is left for the figures of the 1.2 release build, which does not exist yet. They
-will come from ``make clock-power`` on that build with the default ``CLOCK_POWER_TABLE_GATES``.
+The build is run ``clean-15``, one ``make signoff`` from a clean checkout of commit
+``8ff5240`` (release 1.2, SIGNOFF PASS). ``make clock-power`` ran on its
+``7_eco.odb`` and ``build/signoff/puc`` with the default ``CLOCK_POWER_TABLE_GATES``. The two
+tables were printed by that run and are copied unchanged.
+
+=============================  =========  ===============  =============  ==============  ============  ==========
+Part                           Instances  Clock pins (pF)  Internal (uW)  Switching (uW)  Leakage (uW)  Total (uW)
+=============================  =========  ===============  =============  ==============  ============  ==========
+port buffer                    1          0.002            7.2            4.8             0.2           12.3
+tree buffers and inverters     273        0.638            1046.8         839.8           114.9         2001.5
+tree dummy loads               198        0.567            114.4          0.0             10.6          125.0
+unit clock gates               5          0.011            2.6            0.5             0.1           3.2
+SRAM port gates                18         0.040            21.0           21.1            5.1           47.2
+cfg_clk tree                   16         0.042            18.9           7.2             3.0           29.1
+tree, all                      511                         1210.8         873.4           134.0         2218.3
+table gates                    3          0.007            2.8            0.3             0.9           4.0
+branch buffers                 16         0.037            4.4            9.3             8.6           22.4
+branch dummy loads             0          0.000            0.0            0.0             0.0           0.0
+table, all                     19                          7.3            9.7             9.5           26.4
+entry gates                    224        0.493            8.0            0.4             62.1          70.6
+buffers below entry gates      0          0.000            0.0            0.0             0.0           0.0
+entry, all                     224                         8.0            0.4             62.1          70.6
+clock network                  754                         1226.1         883.5           205.6         2315.3
+table flops                    2,944      1.360            28.4           0.2             78.4          106.9
+clock network and table flops  3,698                       1254.5         883.7           284.0         2422.2
+=============================  =========  ===============  =============  ==============  ============  ==========
+
+=============================  =========  ===============  =============  ==============  ============  ==========
+Part                           Instances  Clock pins (pF)  Internal (uW)  Switching (uW)  Leakage (uW)  Total (uW)
+=============================  =========  ===============  =============  ==============  ============  ==========
+density entry gates            128        0.282            7.8            0.4             35.6          43.7
+density table flops            1,792      0.828            26.8           0.2             48.1          75.0
+reciprocal entry gates         32         0.070            0.1            0.0             8.9           8.9
+reciprocal table flops         512        0.237            0.6            0.0             13.4          14.0
+area entry gates               64         0.141            0.2            0.0             17.7          18.0
+area table flops               640        0.296            1.0            0.0             16.9          17.9
+=============================  =========  ===============  =============  ==============  ============  ==========
+
+The clock-network line is 2.3153 mW, equal to sign-off's ``clock_power_mw`` of the run. The
+table gates are SLVT ``ICGx4`` cells. The density gate drives two buffers and, below them, eight
+branch buffers, and each of the other two gates drives its branch buffers directly (two for the
+reciprocal table, four for the area table), so 16 branch buffers lie between the table gates and
+the entry gates.
+
+=============================================  ============  ============  ==============
+Part, at SS on the workload                    1.1 (uW)      1.2 (uW)      change (uW)
+=============================================  ============  ============  ==============
+tree, including the SRAM port and unit gates   2,642.5       2,218.3       -424.2
+table gates and branch buffers                 0             26.4          +26.4
+entry gates                                    307.1         70.6          -236.5
+clock network (sign-off's ``clock_power_mw``)  2,949.6       2,315.3       -634.3
+table flops (not in the clock network)         106.7         106.9         +0.2
+power at SS on the workload (``power_mw``)     29.47 mW      28.82 mW      -0.65 mW
+=============================================  ============  ============  ==============
+
+The tree lost more than the estimate above gave. Its switching fell by 289 uW, against the
+212 uW estimated for the entry-gate pins alone, because the wire to those pins left the tree
+as well, and its internal power fell by 135 uW, since the tree was built without the 224
+pins and has 12 fewer buffers. The entry gates' internal power fell from 241.5 to 8.0 uW, as
+estimated, and their leakage (62.1 uW) is now most of what they draw.
 
 Not checked
 -----------
 
-The table-gate and branch-buffer classes have not yet run on a database that contains them.
 Where an entry gate shares a branch net with other registers in 1.1, the wire of that net is
 not split between them. The activity comes from a simulation without cell delays, so glitch
 power is left out, as sign-off's power check notes.
