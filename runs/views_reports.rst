@@ -2,51 +2,87 @@
 Hand-off views of the final database
 =====================================
 
-Release database (clean-8)
-==========================
+Release database (clean-15)
+===========================
 
-``make views`` in ``clean-8`` wrote every view from
+``make views`` in ``clean-15`` (release 1.2, commit ``8ff5240``) wrote every view from
 ``build/flow/results/asap7/puc/closure/7_eco.odb`` and its SPEF into ``build/views``, and
 ``make signoff`` ran ``make model-check`` on them. The summary lines of the four timing
-reports, and the worst paths of the forwarding-loop groups:
+reports, and the worst paths of the forwarding-loop groups at both corners:
 
 ==========  ======  =========  ==========  ===============  ===============
 Mode        Corner  Setup WNS  Hold WNS    forwarding_loop  forwarding_read
                                            (setup, hold)    (setup, hold)
 ==========  ======  =========  ==========  ===============  ===============
-func        SS      +8.9 ps    +28.6 ps    +208.9, +45.4    +32.7, +184.1
-func        FF      +211.0 ps  +11.1 ps    +492.8, +17.6    +297.3, +165.9
-shift       SS      +690.3 ps  +37.0 ps    (func only)      (func only)
-shift       FF      +786.3 ps  +13.9 ps    (func only)      (func only)
+func        SS      +24.5 ps   +28.3 ps    +255.1, +39.4    +81.4, +200.4
+func        FF      +229.9 ps  +7.6 ps     +526.8, +14.7    +323.3, +184.9
+shift       SS      +716.5 ps  +28.3 ps    (func only)      (func only)
+shift       FF      +799.8 ps  +7.6 ps     (func only)      (func only)
 ==========  ======  =========  ==========  ===============  ===============
 
-The model check on these views, at SS (FF passed too, 684 figures within 5.0 ps, model
-insertion delay at ``clk`` 128.5 to 192.4 ps)::
+The worst setup paths of both groups at SS, from ``puc_func_slow_timing.rpt``::
+
+  Startpoint: u_acc2.forward_word_q[49]$_DFF_P_
+  Endpoint: u_acc2.forward_word_q[29]$_DFF_P_
+                        246.4  246.4   clock network delay (propagated)
+                               793.7   data arrival time
+                        189.5 1078.5   clock network delay (propagated)
+                               255.1   slack (MET)
+
+  Startpoint: u_acc2.u_bank0.u_macro
+  Endpoint: u_acc2.forward_word_q[29]$_DFF_P_
+                        234.3  234.3   clock network delay (propagated)
+       2    2.9    8.1  239.8  474.1 ^ u_acc2.u_bank0.u_macro/rdata_out[33] (fakeregfile_128x64)
+                               967.4   data arrival time
+                        189.5 1078.5   clock network delay (propagated)
+                                81.4   slack (MET)
+
+Clock insertion delay and skew at SS over every register and SRAM clock pin, and the
+clock-gating checks of the table gates and the entry gates, from the same report::
+
+  clk: 6969 clock pins, late arrival of the rising edge 214.8 to 260.4 ps, skew 45.6 ps
+  cfg_clk: 74 clock pins, late arrival of the rising edge 66.0 to 68.6 ps, skew 2.6 ps
+  table gates: 3 enable pins, worst clock-gating setup slack 185.9 ps, hold slack 183.4 ps
+  table entry gates: 224 enable pins, worst clock-gating setup slack 110.8 ps, hold slack 174.1 ps
+
+and at FF, from ``puc_func_fast_timing.rpt``::
+
+  clk: 6969 clock pins, late arrival of the rising edge 139.0 to 176.6 ps, skew 37.6 ps
+  table gates: 3 enable pins, worst clock-gating setup slack 484.0 ps, hold slack 104.6 ps
+  table entry gates: 224 enable pins, worst clock-gating setup slack 453.5 ps, hold slack 93.6 ps
+
+The model check on these views, at SS::
 
   model_check slow: 1163 constraints of the flat session kept, 17 on inner objects left out
     class          figure                 model-flat  worst port
-    clusters in    setup                      -1.8 ps  cin_data[18]
-    clusters in    hold                       +3.2 ps  cin_data[16]
-    clusters in    late clock-to-output       +3.0 ps  cin_ready
-    clusters in    early clock-to-output      -0.5 ps  cin_ready
-    clusters out   late clock-to-output       +4.5 ps  cout_data[27]
-    clusters out   early clock-to-output      -1.5 ps  cout_data[27]
-    deposits       setup                      -0.5 ps  dep3_data[21]
-    deposits       hold                       +1.6 ps  dep3_data[21]
-    deposits       late clock-to-output       +3.3 ps  dep1_ready
-    deposits       early clock-to-output      -0.6 ps  dep1_ready
-    register port  setup                      +0.1 ps  reg_req
-    register port  hold                       +0.9 ps  reg_addr[6]
-    register port  late clock-to-output       +3.7 ps  reg_rdata[30]
-    register port  early clock-to-output      -0.7 ps  reg_rdata[30]
-    scan           setup                      +0.1 ps  scan_in[15]
-    scan           hold                       +0.8 ps  scan_in[6]
-    scan           late clock-to-output       +2.5 ps  scan_out[5]
-    scan           early clock-to-output      +0.8 ps  scan_out[11]
+    clusters in    setup                      -3.8 ps  cin_data[58]
+    clusters in    hold                       +4.9 ps  cin_data[58]
+    clusters in    late clock-to-output       +3.4 ps  cin_ready
+    clusters in    early clock-to-output      -0.6 ps  cin_ready
+    clusters out   late clock-to-output       +3.3 ps  cout_data[19]
+    clusters out   early clock-to-output      +0.8 ps  cout_data[16]
+    deposits       setup                      -1.2 ps  dep1_data[22]
+    deposits       hold                       +2.3 ps  dep1_data[22]
+    deposits       late clock-to-output       +2.7 ps  dep0_ready
+    deposits       early clock-to-output      +0.2 ps  dep3_ready
+    register port  setup                      -0.7 ps  reg_addr[1]
+    register port  hold                       +2.4 ps  reg_addr[1]
+    register port  late clock-to-output       +3.9 ps  reg_rdata[6]
+    register port  early clock-to-output      -0.9 ps  reg_rdata[6]
+    scan           setup                      +0.1 ps  scan_in[7]
+    scan           hold                       +0.8 ps  scan_in[4]
+    scan           late clock-to-output       +2.3 ps  scan_out[2]
+    scan           early clock-to-output      +0.8 ps  scan_out[13]
     not compared: cfg_clk, cfg_rst_n, clk, rst_n, scan_en, scan_mode
-    insertion delay at clk in the model: 190.0 to 259.3 ps (rising edge)
-    insertion delay at cfg_clk in the model: 37.1 to 46.9 ps (rising edge)
+    insertion delay at clk in the model: 170.6 to 248.2 ps (rising edge)
+    insertion delay at cfg_clk in the model: 39.5 to 49.8 ps (rising edge)
   model_check slow: PASS, 684 figures within 5.0 ps
+
+and at FF::
+
+    insertion delay at clk in the model: 113.2 to 170.4 ps (rising edge)
+    insertion delay at cfg_clk in the model: 27.6 to 35.4 ps (rising edge)
+  model_check fast: PASS, 684 figures within 5.0 ps
 
 Database of clean-5
 ===================
