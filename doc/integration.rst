@@ -6,17 +6,17 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification. This is release 1.1, and every
-figure here comes from its release run clean-13 (commit 3cde497), unless another run is
-named. Release 1.0 (commit fb9afa0, run clean-8) had a larger outline, and the release notes
-list what changed for the chip.
+document and the internal design in the specification. This is release 1.2, and every
+figure here comes from its release run clean-15 (commit 8ff5240), unless another run is
+named. Release 1.1 (commit 4b4d73c, run clean-14) and release 1.0 (commit fb9afa0, run
+clean-8) had slightly larger outlines, and the release notes list what changed for the chip.
 
 Outline and pins
 ================
 
-The die is 168.96 um by 113.98 um (19,258 um2), with the core of 164.86 um by 109.62 um
+The die is 168.90 um by 113.94 um (19,244 um2), with the core of 164.81 um by 109.62 um
 (3:2) inside a 2 um margin. It follows from the netlist at 52% starting utilization, and is
-4.3 um narrower and 2.9 um lower than that of 1.0. The abstract ``puc.lef`` is the source for the exact pin
+0.06 um narrower and 0.04 um lower than that of 1.1. The abstract ``puc.lef`` is the source for the exact pin
 positions, layers and obstructions. The pins sit on the edges that face their neighbours
 in the slice's data flow.
 
@@ -35,7 +35,8 @@ southwest   ``clk``, 0.5 um from the west core edge             M5
 
 Every output, every data input and every scan input has a ``BUFx2`` of its own within 40 um
 of its pin, so the port's load and drive are those of that buffer. The names, edges and
-layers of the pins are those of 1.0; their positions along the edges moved by up to 15 um. ``clk`` enters the tree's port buffer at its pin,
+layers of the pins are those of 1.0 and 1.1; their positions along the edges moved by up to
+0.2 um from 1.1. ``clk`` enters the tree's port buffer at its pin,
 ``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
 directly.
 Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
@@ -64,11 +65,11 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power. The block measured 2.09% (13.1 mV) in clean-13. That is the block's share only. The
+Liberty power. The block measured 2.17% (13.6 mV) in clean-15. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
-typical only, and the power figure (29.47 mW at SS in the workload run) is a static
+typical only, and the power figure (28.82 mW at SS in the workload run) is a static
 estimate from the testbench's activity.
 
 Clock
@@ -76,18 +77,19 @@ Clock
 
 The core clock enters at the southwest corner on M5. A port buffer next to the pin drives
 the tree, so the spine sees one ``BUFx12f`` input. Inside the block every register and SRAM
-clock pin passes one clock-gate level or an ungated branch balanced to it.
+clock pin passes one clock-gate level or an ungated branch balanced to it, except the table
+flops, which pass a table gate and an entry gate, on a branch balanced with the rest.
 
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  210.9 to 275.5 ps  140.2 to 190.4 ps
-skew over those pins                64.6 ps            50.2 ps
+insertion delay, register and SRAM  214.8 to 260.4 ps  139.0 to 176.6 ps
+skew over those pins                45.6 ps            37.6 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 171.0 to 263.2 ps at SS and 116.0 to 184.2 ps
+models, which leave the driver to the chip, give 170.6 to 248.2 ps at SS and 113.2 to 170.4 ps
 at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
@@ -98,9 +100,10 @@ slice. The port budgets of the SDC count from the mean clock arrival at the regi
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
 
-Hold at FF keeps +7.7 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
-+25.0 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
-budgets); the worst setup path is from ``u_readout.ring_bins[8]`` to ``u_ring_sort.g_layer[2].layer_output[21]``, inside the block. These margins are what
+Hold at FF keeps +7.6 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
++24.5 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
+budgets); the worst setup path is from ``u_ring_sort.g_layer[2].layer_output[81]`` to
+``u_ring_sort.g_layer[5].layer_output[58]``, inside the block. These margins are what
 the chip may spend on interface paths, for example on a difference of clock arrival between
 a slice's ``clk`` pin and its neighbour's.
 
