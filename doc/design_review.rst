@@ -63,7 +63,9 @@ fix taken for each.
      - Budget of 310 ps with 40 ps spare. One gate level for every sink, 25 gates at trunk taps, per-entry load
        enables in the tables, one gate per SRAM port driving only its pin. Release 1.1 replaces the load
        enables by one gate per entry (224). The entry gates leave the tree with the SRAM port gates, are
-       sized up to ICGx4 and are hung on the branch nets, which keeps the skew inside 80 ps.
+       sized up to ICGx4 and are hung on the branch nets, which keeps the skew inside 80 ps. Release 1.2
+       puts each table's gate above its entry gates, the one exception to a single gate level, with the
+       table gate on a tap chosen for the narrowest arrival range (45.6 ps of skew at SS).
      - ``scripts/clock_check.tcl``
    * - R8
      - M6 and M8 are both horizontal, so an M7 used only for vias cannot join the top mesh to the grid below. A
