@@ -146,6 +146,13 @@ v12a                    global route, first     -10.6      -37.2      +9.3      
 v12b                    make signoff from the   +21.8      0          +8.0       0            0       43,188; 28.82 mW;
                         tree on, FAIL                                                                 slew 373 ps behind
                         (electrical)                                                                  scan_mode
+clean-15                make signoff at         +24.5      0          +7.6       0            0       43,190; 1,084 hold
+                        8ff5240, PASS                                                                 cells; 28.82 mW
+pre-eco-15              sign-off's slack on     +37.5      0          +7.6       -            -       before the ECO
+                        the routed database                                                           stage
+                        of clean-15, PASS
+release-15              release run on          +24.5      0          +7.6       0            0       30 passed, record
+                        clean-15, PASS                                                                compared
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

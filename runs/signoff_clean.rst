@@ -364,3 +364,72 @@ The release run on the ``clean-14`` database (``release-14``, ``signoff run sign
     PASS  faults       6 of 6 items passed, 145 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2 (clean-15)
+======================
+
+``clean-15`` is one ``make signoff`` from a fresh clone of ``8ff5240``, with ``build`` linked
+to an empty folder, ``NUM_CORES`` = 12 and ``SIGNOFF_JOBS`` = 12, run to the end in 75
+minutes. The sign-off lines and the project's checks, from its log::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  crossings    7 of 7 items passed, 69 s
+    PASS  macros       11 of 11 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  bench        14 of 14 items passed, 80 s
+    PASS  parasitics   3 of 3 items passed, 96 s
+    PASS  electrical   13 of 13 items passed, 97 s
+    PASS  corners      11 of 11 items passed, 99 s
+    PASS  slack        36 of 36 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 99 s
+    PASS  lvs          7 of 7 items passed, 152 s
+    PASS  routing      6 of 6 items passed, 238 s
+    PASS  power        4 of 4 items passed, 277 s
+    PASS  gatesim      20 of 20 items passed, 303 s
+    PASS  mutants      2 of 2 items passed, 320 s
+    PASS  drc          3 of 3 items passed, 336 s
+    PASS  ir           2 of 2 items passed, 338 s
+    PASS  constrained  19 of 19 items passed, 348 s
+    PASS  clocks       16 of 16 items passed, 348 s
+    PASS  sdc          21 of 21 items passed, 348 s
+    PASS  exceptions   3 of 3 items passed, 348 s
+    PASS  rtl          7 of 7 items passed, 361 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 125 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan chains: 16 chains traced
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS scan shift
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+The release run on the ``clean-15`` database (``release-15``, ``signoff run signoff/puc.toml
+--release -j 8``), which compared the figures with ``runs/signoff.csv`` as ``clean-15``
+wrote it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 89 s
+    PASS  clocks       16 of 16 items passed, 286 s
+    PASS  drc          3 of 3 items passed, 414 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 131 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Sign-off's slack check on the routed database of ``clean-15`` before the ECO stage
+(``pre-eco-15``, ``signoff run signoff/puc.toml --only slack -D final_odb=...6_final.odb
+-D final_gds=...6_final.gds``) gave setup +37.5 ps at SS and hold +7.6 ps at FF in both modes.
