@@ -367,3 +367,75 @@ but only on its north and east edges (y near 11.0 um and x near 11.44 um), in th
 flow's deck has now been run on every window of the 1.1 layout, with no marker of a rule
 beyond those that the draws showed and passed. ACTIVE.LUP.1 stays unjudged on clips, and
 this check remains the project's own stand-in for the windows that sign-off does not draw.
+
+Release 1.2 (drc-draws-15, drc-clips-15, drc-self-test-15)
+=========================================================
+
+Run ``drc-draws-15``: the default draw of ``clean-15``'s own sign-off run and six seeded draws
+on the same database (``signoff run signoff/puc.toml --only drc --seed N --out
+build/signoff/drc-seedN -j 4``, three side by side, seeds 7, 13, 20, 22, 31 and 45). Every
+draw passed with 0 judged markers. Counted with ``$PYTHON_EXE scripts/drc_coverage.py --gds
+.../7_eco.gds build/signoff/puc build/signoff/drc-seed*``::
+
+    build/signoff/puc  seed -  layout 45cb08995fe6  windows 41  new 41
+    build/signoff/drc-seed7  seed 7  layout 45cb08995fe6  windows 41  new 30
+    build/signoff/drc-seed13  seed 13  layout 45cb08995fe6  windows 41  new 18
+    build/signoff/drc-seed20  seed 20  layout 45cb08995fe6  windows 41  new 13
+    build/signoff/drc-seed22  seed 22  layout 45cb08995fe6  windows 41  new 6
+    build/signoff/drc-seed31  seed 31  layout 45cb08995fe6  windows 41  new 13
+    build/signoff/drc-seed45  seed 45  layout 45cb08995fe6  windows 41  new 13
+    coverage 134 of 204 windows in 7 draws
+    never reached (70): x0y0 x1y0 x4y0 x8y0 x0y1 x1y1 x8y1 x16y1 x0y2 x14y2 x15y2 x16y2 x0y3
+      x1y3 x4y3 x14y3 x15y3 x16y3 x0y4 x1y4 x3y4 x4y4 x11y4 x15y4 x16y4 x1y5 x4y5 x15y5 x0y6
+      x1y6 x4y6 x5y6 x6y6 x10y6 x12y6 x15y6 x16y6 x0y7 x1y7 x3y7 x4y7 x5y7 x16y7 x0y8 x3y8 x4y8
+      x9y8 x13y8 x0y9 x3y9 x4y9 x7y9 x8y9 x13y9 x0y10 x3y10 x5y10 x9y10 x11y10 x16y10 x0y11
+      x1y11 x4y11 x7y11 x8y11 x9y11 x11y11 x12y11 x15y11 x16y11
+
+Run ``drc-clips-15``: ``make drc-full`` on the ``clean-15`` layout (``7_eco.gds``, digest
+``45cb08995fe6``) and those seven draws, with the mended clip check. It took about 5 minutes,
+of which the deck took 227 s on the 70 clips. The check passes, and every marker in the 70
+windows that no draw reached is of a rule that the draws list as one that stock blocks break,
+apart from ACTIVE.LUP.1, which a clip cannot judge::
+
+    drc_full: deck runs on 70 clips took 227 s, 8 at a time on cores 0-7
+    drc_full: the deck ran 258 rules on 70 flat clips with a halo of 1.5 um, 70 windows that no draw reached
+    drc_full: 7 draws reached 134 of 204 windows, listed 15 rules as unjudged and passed 7 more in their window reports
+      rule                    markers  windows  draws
+      ACTIVE.LUP.1                 14        7  NOT JUDGED on clips: a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), longer than the halo; the taps are checked by sign-off's lvs wells item
+      LIG.S.4-5                   743       33  listed by the draws as a rule that stock blocks break
+      M1.S.2                      777       32  listed by the draws as a rule that stock blocks break
+      M1.S.6                       40       12  listed by the draws as a rule that stock blocks break
+      M4.S.5                      102       20  listed by the draws as a rule that stock blocks break
+      M5.S.5                       20        8  listed by the draws as a rule that stock blocks break
+      V0.S.1                       11        6  listed by the draws as a rule that stock blocks break
+      V1.S.4                      130       31  listed by the draws as a rule that stock blocks break
+      V2.M3.AUX.2                2363       49  listed by the draws as a rule that stock blocks break
+      V4.M5.AUX.2                9003       70  listed by the draws as a rule that stock blocks break
+      V5.M6.AUX.2                1682       70  listed by the draws as a rule that stock blocks break
+      V6.M7.AUX.2                3316       47  listed by the draws as a rule that stock blocks break
+      V7.M8.AUX.2                3271       25  listed by the draws as a rule that stock blocks break
+    drc_full: 21472 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+Run ``drc-self-test-15``: ``make drc-full-self-test`` on the same inputs **fails**. The check
+found the planted M3.W.1 marker in window x6y6 and still passed::
+
+    drc_windows: planted M3.W.1 on 30/0 at [64.054, 59.427, 64.066, 59.643] um in x6y6, inside DECAPx10_ASAP7_75t_L$1 (a copy of DECAPx10_ASAP7_75t_L at r0 *1 63.45,59.4)
+      M3.W.1                        1        1  in the draws' window reports (1 markers), which passed
+      x6y6      238  ACTIVE.LUP.1 2, LIG.S.4-5 1, M1.S.2 2, M1.S.6 2, M3.W.1 1, V1.S.4 2, V2.M3.AUX.2 72, V4.M5.AUX.2 144, V5.M6.AUX.2 12
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+    drc_full: self-test FAIL, the check did not fail on a marker of the M3.W.1 planted at [64.054, 59.427, 64.066, 59.643] um in x6y6
+
+The report of window 37 of the seed-45 draw (``build/signoff/drc-seed45/drc/window37.lyrdb``)
+holds one M3.W.1 marker, an edge pair at x = 30.672 to 30.690 um, y = 57.568 to 57.577 um,
+which sign-off's violation list of that draw (``violations.txt``) does not hold; that draw
+passed. ``drc_full.py`` takes every rule in a passing draw's window reports as shown and
+passed, so on the 1.2 inputs it passes M3.W.1 wherever it lies, and the planted fault with
+it. Where that marker lies against the window's own area, and whether it is a real shape or
+an effect of the window's clip, was not traced. The 1.2 result of ``drc-clips-15`` does not
+rest on that basis, since none of its markers is of a rule passed only through the window
+reports, but the check would have passed an M3.W.1 fault in those 70 windows. The self-test
+is kept as it is and listed as failing. A first start of the self-test in the same build
+folder as a second one, started seconds later, lost its deck log to the second start and is
+not counted.

@@ -134,3 +134,35 @@ The test stays in as a failing test. What it shows about the stage:
   list without a setup miss; the stage leaves them and says so.
 - The router's moves of neighbouring wires shift untouched endpoints by up to 0.6 ps in
   this run, against up to 7 ps with the whole new route of ``eco-hold-test-1``.
+
+eco-hold-test-15: the routed database of release 1.2
+====================================================
+
+``make eco-hold-test`` ran on the routed database of ``clean-15`` (commit ``8ff5240``). With
+the raised constraints that database misses hold at 2,176 func endpoints and 389 shift
+endpoints, both worst at -7.7 ps at FF, so the check fails on it as it must::
+
+    check: func  hold  worst    -7.7 ps, 2176 endpoints below 0, 0 of them left by the ECO
+    check: func  setup worst    37.5 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst    -7.7 ps, 389 endpoints below 0, 0 of them left by the ECO
+    check: shift setup worst   717.1 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: FAIL (2565)
+
+The ECO stage then **stopped** before any route::
+
+    [INFO FLW-0954] leakage pass 2, batches of 12: 233 of 1498 SLVT cells with 25 ps of setup slack back to LVT
+    Error: eco.tcl, 171 domain error: argument not in valid range
+    eco-hold-test: FAIL, the ECO stage stopped (exit 1, log .../build/tests/eco_hold/eco.out)
+
+The stage times each pin's hold gain in func. Its record lists 2,061 func misses and 390
+shift misses, and it had placed a cell ahead of each of the 2,061 func pins when it stopped,
+so it stopped on the first pin that misses in shift alone. Such a pin is not timed for hold in
+func (the func constraints take the hold checks from the reset ports away, and hold its slack
+infinite), so the gain, infinite minus infinite, is not a number, and Tcl stops on it. The
+1.0 database had no such pin under the raised constraints. The stage of the flow never reached
+that branch in ``clean-15``, whose ECO found no miss, so the release database is not affected.
+
+The test stays in as a failing test, and the stage's hold branch is listed as open. The 1.0
+failure, an untouched SRAM address pin moved by the ECO's detailed route, can neither be shown
+gone nor seen again on 1.2, because the stage did not reach its route. A mend would time the
+shift-only pins in shift; it was not made in release 1.2.
