@@ -156,9 +156,10 @@ The ECO stage then **stopped** before any route::
 
 The stage times each pin's hold gain in func. Its record lists 2,061 func misses and 390
 shift misses, and it had placed a cell ahead of each of the 2,061 func pins when it stopped,
-so it stopped on the first pin that misses in shift alone. Such a pin is not timed for hold in
-func (the func constraints take the hold checks from the reset ports away, and hold its slack
-infinite), so the gain, infinite minus infinite, is not a number, and Tcl stops on it. The
+so it stopped on the first pin that misses in shift alone. A domain error in Tcl means that
+the gain came out as not a number, which it does where the pin has no hold check in func and
+its hold slack there reads infinite before and after the cell. Which pin it was, and why func
+does not time it, was not traced. The
 1.0 database had no such pin under the raised constraints. The stage of the flow never reached
 that branch in ``clean-15``, whose ECO found no miss, so the release database is not affected.
 
