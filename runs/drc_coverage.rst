@@ -369,7 +369,7 @@ beyond those that the draws showed and passed. ACTIVE.LUP.1 stays unjudged on cl
 this check remains the project's own stand-in for the windows that sign-off does not draw.
 
 Release 1.2 (drc-draws-15, drc-clips-15, drc-self-test-15)
-=========================================================
+==========================================================
 
 Run ``drc-draws-15``: the default draw of ``clean-15``'s own sign-off run and six seeded draws
 on the same database (``signoff run signoff/puc.toml --only drc --seed N --out

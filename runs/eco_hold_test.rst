@@ -1,6 +1,6 @@
-=====================================
+======================================
 The ECO stage's hold branch under test
-=====================================
+======================================
 
 The flow's routed databases leave the ECO stage no hold miss, so its hold branch never ran
 in a flow run. ``make eco-hold-test`` (``tests/eco_hold/run.sh``) drives it on a copy of the
