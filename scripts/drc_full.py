@@ -10,11 +10,12 @@ sign-off's draws of the same GDS did not show and leave unjudged, that is any ru
 draw would have judged. It fails as well where a draw failed or judged a marker, where a
 clip has no complete report, or where a report cannot be read whole.
 
-A rule with markers in the clips passes when the draws' own window reports show it too:
-either among the markers that sign-off lists as those of rules that stock blocks break, or
-in the deck's reports of the windows it drew and passed without listing them (as GATE.S.1
-at a one-site filler between two cells). A rule whose reach is longer than the halo
-(CLIP_BLIND) cannot be judged on a clip and is reported as not judged.
+A rule with markers in the clips passes only when sign-off lists markers of it, in a draw
+that passed, as those of rules that stock blocks break. A rule that appears only in the deck's
+own reports of a draw's windows does not pass: on the 1.2 layout one such report held an
+M3.W.1 marker that sign-off's violation list of the draw did not, so that basis would have
+passed an M3.W.1 fault. A rule whose reach is longer than the halo (CLIP_BLIND) cannot be
+judged on a clip and is reported as not judged.
 
 Every clip is flat (drc_windows.py), so the deck reports every marker in the top cell in
 die coordinates, and a marker in a sub-cell or outside its clip fails the check.
@@ -156,7 +157,6 @@ def main():
 
         # rules that the draws showed and left unjudged, and the windows they reached
         unjudged = Counter()
-        passed_unlisted = Counter()
         reached = set()
         options = argparse.Namespace(windows_only=False)
         for folder in arguments.folders:
@@ -168,9 +168,6 @@ def main():
                                 f"{judged} judged markers)")
             unjudged.update(by_rule)
             reached.update(drc_coverage.cell_name(cell) for cell in result["cells"])
-            for window in sorted((folder / "drc").glob("window*.lyrdb")):
-                _, markers = read_markers(window, (-1e9, -1e9, 1e9, 1e9))
-                passed_unlisted.update(rule for rule, _ in markers)
 
         # every window that no draw reached needs its clip
         names = {drc_coverage.cell_name((column, row)) for row in range(grid.rows) for column in range(grid.columns)}
@@ -214,16 +211,13 @@ def main():
     print(f"drc_full: the deck ran {rule_count} rules on {len(clips['windows'])} flat clips with a halo of "
           f"{clips['halo_um']} um, {unreached} windows that no draw reached")
     print(f"drc_full: {len(arguments.folders)} draws reached {len(reached)} of {grid.size} windows, "
-          f"listed {len(unjudged)} rules as unjudged and passed {len(set(passed_unlisted) - set(unjudged))} "
-          f"more in their window reports")
+          f"listed {len(unjudged)} rules as unjudged")
     print(f"  {'rule':<22} {'markers':>8} {'windows':>8}  draws")
     failed = []
     blind = []
     for rule in sorted(by_rule):
         if rule in unjudged:
             verdict = "listed by the draws as a rule that stock blocks break"
-        elif rule in passed_unlisted:
-            verdict = f"in the draws' window reports ({passed_unlisted[rule]} markers), which passed"
         elif rule in CLIP_BLIND:
             verdict = "NOT JUDGED on clips: " + CLIP_BLIND[rule]
             blind.append(rule)
