@@ -436,6 +436,30 @@ it. Where that marker lies against the window's own area, and whether it is a re
 an effect of the window's clip, was not traced. The 1.2 result of ``drc-clips-15`` does not
 rest on that basis, since none of its markers is of a rule passed only through the window
 reports, but the check would have passed an M3.W.1 fault in those 70 windows. The self-test
-is kept as it is and listed as failing. A first start of the self-test in the same build
+was kept as it is, and the check's basis was changed (below). A first start of the self-test in the same build
 folder as a second one, started seconds later, lost its deck log to the second start and is
 not counted.
+
+The check's basis made strict (drc-clips-15b, drc-self-test-15b)
+----------------------------------------------------------------
+
+``drc_full.py`` now passes a rule in the clips only where sign-off lists markers of it, in a
+passing draw, as those of rules that stock blocks break, and no longer takes the rules of the
+deck's own window reports as passed. On the release 1.0 layouts that basis had passed 55
+GATE.S.1 markers in three clips (above); on the 1.1 and 1.2 layouts no clip marker rested on
+it. With the change, at commit ``b3f4fca``, ``make drc-full`` and ``make drc-full-self-test``
+ran again on the same ``clean-15`` inputs. The full check passes as before, on the same
+21,472 markers and the same rules::
+
+    drc_full: the deck ran 258 rules on 70 flat clips with a halo of 1.5 um, 70 windows that no draw reached
+    drc_full: 7 draws reached 134 of 204 windows, listed 15 rules as unjudged
+    drc_full: 21472 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+and the self-test passes, since the check now fails on the planted fault::
+
+    drc_windows: planted M3.W.1 on 30/0 at [64.054, 59.427, 64.066, 59.643] um in x6y6, inside DECAPx10_ASAP7_75t_L$1 (a copy of DECAPx10_ASAP7_75t_L at r0 *1 63.45,59.4)
+      x6y6    M3.W.1 at (64.0600, 59.5350)
+    drc_full: FAIL, markers of M3.W.1 beyond the rules that the draws showed and passed
+    drc_full: self-test PASS, the check failed on the M3.W.1 planted at [64.054, 59.427, 64.066, 59.643] um in x6y6, with 1 marker of it centred at (64.0600, 59.5350)

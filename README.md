@@ -52,7 +52,7 @@ run `git checkout 4b4d73c` (or `fb9afa0`), link `build/` to an empty folder and 
 | outline | 3:2, 52% starting utilization; die <= 20,250 um2 (locked goal) | die 168.90 x 113.94 um (19,244 um2), core 164.81 x 109.62 um, 54.4% final | `clean-15` | met |
 | routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7, 0 router markers | `clean-15` | met |
 | static IR drop | <= 3% per rail | 2.17% (13.6 mV), estimate | `clean-15` | met |
-| DRC and LVS | clean | LVS pass; DRC 0 judged markers in 7 draws, which reached 134 of the 204 windows; on flattened clips of the other 70, x0y0 included, `make drc-full` passes (ACTIVE.LUP.1 not judged on clips); the clip check's self-test fails on the 1.2 inputs (see below) | `clean-15`, `drc-draws-15`, `drc-clips-15`, `drc-self-test-15` | met on every window as judged; **open**: the clip check's self-test fails |
+| DRC and LVS | clean | LVS pass; DRC 0 judged markers in 7 draws, which reached 134 of the 204 windows; on flattened clips of the other 70, x0y0 included, `make drc-full` passes (ACTIVE.LUP.1 not judged on clips), and its self-test fails on a planted fault as it must | `clean-15`, `drc-draws-15`, `drc-clips-15b`, `drc-self-test-15b` | met on the windows drawn and on the clips, with ACTIVE.LUP.1 unjudged on clips |
 | placed cells | from 1.1 at most 51,000 | 43,190 plus the tap cells (1.1: 43,646, 1.0: 55,499) | `clean-15` | met |
 | hold delay cells and buffers | from 1.1 at most half of 1.0's 7,476 | 1,084 (`make hold-classes`) | `clean-15` | met |
 | input stall at one event every 506 cycles | 0 cycles | 0 | `clean-15`, `test=workload` | met |
@@ -88,7 +88,7 @@ their locked copies, and the pending list stays empty, which the lock allows.
 Open, or covered only in part:
 
 - DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 22, 31 and 45, run `drc-draws-15`) reached 134 of the 204 windows, all with 0 judged markers. The project's own stand-in, `make drc-full`, runs the flow's deck on flattened clips of the other 70 windows, x0y0 included, and passes there (`drc-clips-15`): every marker is of a rule that the draws list as one that stock blocks break. It cannot judge ACTIVE.LUP.1 (a 30 um reach) on a clip, and it is not a sign-off result (`runs/drc_coverage.rst`).
-- The clip check's self-test (`make drc-full-self-test`, run `drc-self-test-15`) fails on the 1.2 inputs. It found the planted M3.W.1 marker and passed it, because one window report of the seed-45 draw holds an M3.W.1 marker that sign-off's violation list of that draw leaves out, and the check takes every rule in a passing draw's reports as shown and passed. The 1.2 clip result does not rest on that basis, but an M3.W.1 fault in the 70 clipped windows would have passed. The self-test stays in as a failing test, and the check's basis is open.
+- The clip check's self-test (`make drc-full-self-test`) failed on the 1.2 inputs in run `drc-self-test-15`: the check found the planted M3.W.1 marker and passed it, because one window report of the seed-45 draw holds an M3.W.1 marker that sign-off's violation list of that draw leaves out, and the check took every rule in a passing draw's reports as shown and passed. The check now passes a rule only where sign-off lists it as one that stock blocks break (commit `b3f4fca`); on the same inputs the full check still passes and the self-test passes (`drc-clips-15b`, `drc-self-test-15b`). Where that M3.W.1 marker of the seed-45 report lies against its window, and whether it is a real shape, was not traced.
 - The ECO hold test (`make eco-hold-test`, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database (`eco-hold-test-15`): the ECO stage stopped with a Tcl domain error after placing cells ahead of all 2,061 func misses, on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. The stage's hold branch did not run in `clean-15`, whose ECO found no miss. The 1.0 failure (an untouched SRAM address pin moved from +0.5 to -0.1 ps by the ECO's detailed route) could therefore not be judged again on 1.2 (`runs/eco_hold_test.rst`).
 - Branch coverage reads 99.47% (187 of 188) against 99.49% (193 of 194) in 1.0. The one
   uncovered branch is the same in all three releases, the `scan_mode` side of
@@ -120,7 +120,7 @@ Open, or covered only in part:
 
 ## Building and testing
 
-The test command is `make ci` (also run by `.ci/run`, which passed at commit `353c23c` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 713 s; later commits change only records). It runs sign-off's lock,
+The test command is `make ci` (also run by `.ci/run`, which passed at commit `353c23c` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 713 s; later commits change only records and the DRC clip check, which neither `make ci` nor `make signoff` runs). It runs sign-off's lock,
 design, bench, coverage and mutants checks, the correction unit testbench (`tb/unit/run.sh`),
 the four-state reset run (`scripts/xprop/run.sh`), the table compare, the flow through
 placement with the floorplan check (`scripts/check_floorplan.tcl`), and sign-off's early
