@@ -109,64 +109,89 @@ if {[llength $lines]} {
   }
 
   # Each hold miss takes the first cell of the list that gives the pin hold_keep of hold
-  # slack and leaves it setup_keep of setup slack in func, both as timed in this session with
-  # the routed wires of every other net (shift setup has over 600 ps to spare). The hold gain
-  # of a cell is timed in func and taken for the pin's worst miss in either mode. Timed so,
-  # the gain was up to 10.3 ps (mean 3.1 ps) more than on the extracted wires after the route
-  # in eco-hold-test-3, most on the cluster SRAM write data pins, hence hold_keep. A pin that
-  # no cell mends keeps its miss, and the record lists the cells tried.
+  # slack and leaves it setup_keep of setup slack, both as timed in this session with the
+  # routed wires of every other net (shift setup has over 600 ps to spare). The hold gain of a
+  # cell is timed in func and taken for the pin's worst miss in either mode. Timed so, the
+  # gain was up to 10.3 ps (mean 3.1 ps) more than on the extracted wires after the route in
+  # eco-hold-test-3, most on the cluster SRAM write data pins, hence hold_keep. A pin that no
+  # cell mends keeps its miss, and the record lists the cells tried.
   set candidates {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set setup_keep 5
   set hold_keep 11
-  set index 0
-  dict for {pin slack} $hold {
-    set hold_before [get_property [get_pins $pin] slack_min]
-    set name eco_hold_$index
-    incr index
-    set placed ""
-    set kept ""
-    set tried {}
-    foreach cell $candidates {
-      if {$placed eq ""} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name
-        # the cell is found as the driver of the pin, since insert_buffer may add to the names
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-          set instance [get_cells -of_objects $driver]
-          if {[get_property $instance ref_name] eq $cell} {
-            set placed [get_full_name $instance]
+  set ::eco_hold_index 0
+  proc mend_hold {pins candidates setup_keep hold_keep channel} {
+    set block [ord::get_db_block]
+    dict for {pin slack} $pins {
+      set hold_before [get_property [get_pins $pin] slack_min]
+      set name eco_hold_$::eco_hold_index
+      incr ::eco_hold_index
+      set placed ""
+      set kept ""
+      set tried {}
+      foreach cell $candidates {
+        if {$placed eq ""} {
+          insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+          # the cell is found as the driver of the pin, since insert_buffer may add to the names
+          foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+            set instance [get_cells -of_objects $driver]
+            if {[get_property $instance ref_name] eq $cell} {
+              set placed [get_full_name $instance]
+            }
           }
+          if {$placed eq "" || [$block findInst $placed] eq "NULL"} {
+            error "eco: the $cell ahead of $pin is not found"
+          }
+        } else {
+          replace_cell $placed $cell
         }
-        if {$placed eq "" || [$block findInst $placed] eq "NULL"} {
-          error "eco: the $cell ahead of $pin is not found"
+        set gain [expr {[get_property [get_pins $pin] slack_min] - $hold_before}]
+        set setup_after [get_property [get_pins $pin] slack_max]
+        lappend tried [format "%s hold %+.1f setup %.1f" $cell [expr {$slack + $gain}] $setup_after]
+        if {$setup_after < $setup_keep} {
+          break
         }
-      } else {
-        replace_cell $placed $cell
+        if {$slack + $gain >= $hold_keep} {
+          set kept $cell
+          break
+        }
       }
-      set gain [expr {[get_property [get_pins $pin] slack_min] - $hold_before}]
-      set setup_after [get_property [get_pins $pin] slack_max]
-      lappend tried [format "%s hold %+.1f setup %.1f" $cell [expr {$slack + $gain}] $setup_after]
-      if {$setup_after < $setup_keep} {
-        break
+      if {$kept eq ""} {
+        # remove_buffers strips every buffer when its argument matches none, so the name is
+        # checked first
+        if {[$block findInst $placed] eq "NULL"} {
+          error "eco: $placed is not in the block"
+        }
+        remove_buffers $placed
+        puts $channel [format "no delay cell ahead of %s (hold %.1f ps): %s" $pin $slack [join $tried {; }]]
+        flush $channel
+        continue
       }
-      if {$slack + $gain >= $hold_keep} {
-        set kept $cell
-        break
-      }
-    }
-    if {$kept eq ""} {
-      # remove_buffers strips every buffer when its argument matches none, so the name is
-      # checked first
-      if {[$block findInst $placed] eq "NULL"} {
-        error "eco: $placed is not in the block"
-      }
-      remove_buffers $placed
-      puts $channel [format "no delay cell ahead of %s (hold %.1f ps): %s" $pin $slack [join $tried {; }]]
+      puts $channel [format "%s ahead of %s (hold %.1f ps; with it hold %+.1f ps, setup %.1f ps)" \
+                       $kept $pin $slack [expr {$slack + $gain}] $setup_after]
       flush $channel
-      continue
     }
-    puts $channel [format "%s ahead of %s (hold %.1f ps; with it hold %+.1f ps, setup %.1f ps)" \
-                     $kept $pin $slack [expr {$slack + $gain}] $setup_after]
+  }
+
+  # A pin that misses in shift alone can have no hold check in func, where its slack reads
+  # infinite before and after the cell, and the gain is then not a number (eco-hold-test-15
+  # stopped so). Such pins are mended with shift read, and func is read back after them.
+  set func_timed {}
+  set shift_timed {}
+  dict for {pin slack} $hold {
+    set func_slack [get_property [get_pins $pin] slack_min]
+    if {[string is double -strict $func_slack] && abs($func_slack) < 1e6} {
+      dict set func_timed $pin $slack
+    } else {
+      dict set shift_timed $pin $slack
+    }
+  }
+  mend_hold $func_timed $candidates $setup_keep $hold_keep $channel
+  if {[dict size $shift_timed]} {
+    read_mode shift
+    puts $channel "[dict size $shift_timed] hold misses without a func hold check, timed in shift"
     flush $channel
+    mend_hold $shift_timed $candidates $setup_keep $hold_keep $channel
+    read_mode func
   }
 }
 
