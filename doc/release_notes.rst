@@ -115,7 +115,7 @@ Known limits
 
 - DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 22, 31 and 45, run ``drc-draws-15``) reached 134 of the 204 windows, all with 0 judged markers. The project's own stand-in, ``make drc-full``, runs the flow's deck on flattened clips of the other 70 windows, x0y0 included, and passes there (``drc-clips-15``): every marker is of a rule that the draws list as one that stock blocks break. It cannot judge ACTIVE.LUP.1 (a 30 um reach) on a clip, and it is not a sign-off result (``runs/drc_coverage.rst``).
 - The clip check's self-test (``make drc-full-self-test``) failed on the 1.2 inputs in run ``drc-self-test-15``: the check found the planted M3.W.1 marker and passed it, because one window report of the seed-45 draw holds an M3.W.1 marker that sign-off's violation list of that draw leaves out, and the check took every rule in a passing draw's reports as shown and passed. The check now passes a rule only where sign-off lists it as one that stock blocks break (commit ``b3f4fca``); on the same inputs the full check still passes and the self-test passes (``drc-clips-15b``, ``drc-self-test-15b``). Where that M3.W.1 marker of the seed-45 report lies against its window, and whether it is a real shape, was not traced.
-- The ECO hold test (``make eco-hold-test``, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database (``eco-hold-test-15``): the ECO stage stopped with a Tcl domain error after placing cells ahead of all 2,061 func misses, on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. The stage's hold branch did not run in ``clean-15``, whose ECO found no miss. The 1.0 failure (an untouched SRAM address pin moved from +0.5 to -0.1 ps by the ECO's detailed route) could therefore not be judged again on 1.2 (``runs/eco_hold_test.rst``).
+- The ECO hold test (``make eco-hold-test``, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database. In run ``eco-hold-test-15`` the ECO stage stopped with a Tcl domain error on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. Commit ``8bd3ead`` mends such pins with shift read; with it (``eco-hold-test-15b``) the stage placed 2,059 delay cells, left 3 pins for want of setup slack and routed clean, and the check failed on 19 endpoints that had no miss before the ECO and got no cell (worst -0.5 ps), moved by the route of the new nets. That is the failure of 1.0 (an untouched SRAM address pin moved from +0.5 to -0.1 ps) at a larger scale: the stage runs one round (``runs/eco_hold_test.rst``). In the release flow the ECO found no miss and never entered that branch.
 - Branch coverage reads 99.47% (187 of 188) against 99.49% (193 of 194) in 1.0, with the
   same one branch uncovered (the ``scan_mode`` side of ``rtl/reset_sync.sv`` line 19); the
   six load-enable branches that 1.1 removed make the difference.

@@ -167,3 +167,36 @@ The test stays in as a failing test, and the stage's hold branch is listed as op
 failure, an untouched SRAM address pin moved by the ECO's detailed route, can neither be shown
 gone nor seen again on 1.2, because the stage did not reach its route. A mend would time the
 shift-only pins in shift; it was not made in release 1.2.
+
+eco-hold-test-15b: the stage with shift-only misses mended in shift
+-------------------------------------------------------------------
+
+At commit ``8bd3ead`` the stage sorts the hold misses by whether func times them. A pin
+whose func hold slack is not finite is mended with the shift constraints read, and func is
+read back after them. The same test on the same ``clean-15`` database, from a working copy of
+that commit, ran to the end in 969 s. The one shift-only pin was the first stage of the core
+reset synchronizer::
+
+    1 hold misses without a func hold check, timed in shift
+    HB2xp67_ASAP7_75t_L ahead of u_core_reset_sync.stage1_q$_DFF_P_/D (hold -4.5 ps; with it hold +13.3 ps, setup 6770.7 ps)
+    eco-hold-test: record lists 2062 hold endpoints, 2059 delay cells and 3 left for want of setup slack
+    4118 nets routed again, every other wire kept
+
+The router reported no violation, and the check on the ECO database's own extracted wires
+failed on 19 endpoints::
+
+    check: func  hold  worst    -0.9 ps, 21 endpoints below 0, 3 of them left by the ECO
+    check: func  setup worst     3.4 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst    -0.5 ps, 1 endpoints below 0, 0 of them left by the ECO
+    check: shift setup worst   717.1 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: FAIL (19)
+    eco-hold-test: FAIL
+
+Three of the 21 func misses are pins that the stage left for want of setup slack, as its
+record says. The other 18, and the one shift miss, are endpoints that had no miss before the
+ECO and got no cell, among them ``u_acc1.write_energy_q[12]`` at -0.5 ps and 14 scan inputs
+at -0.0 to -0.2 ps. This is the failure of 1.0 again, at the scale of 2,059 new cells against
+154: the detailed route of the new nets moves neighbouring wires and shifts untouched
+endpoints by up to about 0.5 ps, and the stage runs one round. The test stays in as a
+failing test, and this limit of the stage stays listed. With the real 8 ps hold uncertainty
+the release database has no hold miss, and its ECO stage adds no cell.

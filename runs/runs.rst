@@ -153,6 +153,15 @@ pre-eco-15              sign-off's slack on     +37.5      0          +7.6      
                         of clean-15, PASS
 release-15              release run on          +24.5      0          +7.6       0            0       30 passed, record
                         clean-15, PASS                                                                compared
+drc-draws-15            6 DRC draws on          -          -          -          -            -       0 judged markers,
+                        clean-15, PASS                                                                134 of 204 windows
+drc-clips-15, 15b       the flow's deck on      -          -          -          -            -       70 windows, pass;
+                        clips of the windows                                                          15b with the strict
+                        no draw reached, PASS                                                         basis
+drc-self-test-15, 15b   planted M3.W.1 on one   -          -          -          -            -       15 passed the fault
+                        clip, FAIL then PASS                                                          (FAIL); 15b caught it
+eco-hold-test-15, 15b   ECO hold branch on      +37.5,     0          -7.7,      0            0       15 stopped; 15b:
+                        clean-15, FAIL          +3.4                  -0.9                            2,059 cells, 19 moved
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
