@@ -67,6 +67,30 @@ power of a net to its driver. Their 1.360 pF, and the wire to them, is charged i
 gates' switching (0.4 uW in both releases), and the flops' own internal power holds their
 clock, data and scan pins together (28.4 uW in 1.2).
 
+Function unchanged
+==================
+
+Each of these was run on the 1.2 RTL (commit ``c5b620c``), and each passed:
+
+=================================  ===============================================================
+Check                              Run and result
+=================================  ===============================================================
+locked testbench, ten runs, RTL    sign-off's ``bench`` in ``clean-15``: all ten runs (``single_bin``
+                                   to ``random``) print BENCH PASS
+locked testbench, both netlists    sign-off's ``gatesim`` in ``clean-15``: all ten runs on the
+                                   synthesized and the final netlist, each from three random
+                                   starts and all ones
+mutants                            ``clean-15``: 30 of 30 and 20 of 20 control mutants caught
+coverage                           ``clean-15``: 100% of 510 lines, 99.47% of branches (187 of 188,
+                                   the uncovered one ``rtl/reset_sync.sv:19`` as in 1.1)
+unit testbench                     ``tb/unit`` in ``clean-15``: PASS correction_tb, latency 6 cycles
+table compare                      ``make table-compare`` on the tree of ``1ea4e1b``: the density
+                                   and correction units proved equal to those of 1.0 and of 1.1
+                                   with ``scan_en`` low, 120,000 random cycles each without a
+                                   mismatch; the self-test caught the three planted decode faults
+                                   against both releases (``tests/table_compare/README.rst``)
+=================================  ===============================================================
+
 Causes and fixes
 ================
 
