@@ -8,11 +8,14 @@ flat ASAP7 hard macro for the twelve slices of the trigger backend chip. Its fun
 unchanged. Each of the density, reciprocal and area tables has its table gate again, above
 the entry gates of 1.1, so the entry gates are clocked only in write cycles and the block
 draws 0.65 mW less on the workload at SS than 1.1, and 0.59 mW less than 1.0. Its figures come
-from run ``clean-15``: one ``make signoff`` in a clean checkout of commit ``8ff5240``, run to
-the end in 75 minutes, which gave **SIGNOFF PASS** with 29 checks passed and six of six
-planted faults caught, and every project check passing. ``signoff run signoff/puc.toml --release`` on the same
-database (run ``release-15``) gave SIGNOFF PASS with 30 checks passed and the figures
-compared against ``runs/signoff.csv``.
+from run ``clean-15``, one ``make signoff`` in a clean checkout of commit ``8ff5240``, which
+gave SIGNOFF PASS. The release is signed off by run ``clean-16``, one ``make signoff`` in a clean
+checkout of commit ``8bd3ead`` (which adds a change of the ECO stage's hold branch that neither
+run entered), run to the end in 74 minutes: **SIGNOFF PASS** with 29 checks passed and six of
+six planted faults caught, every project check passing, and the databases, netlists, views and
+``runs/signoff.csv`` of ``clean-15``. ``signoff run signoff/puc.toml --release`` on its database
+(run ``release-16``) gave SIGNOFF PASS with 30 checks passed and the figures compared against
+``runs/signoff.csv``, as did ``release-15`` on the ``clean-15`` database.
 
 Release 1.1 (commit ``4b4d73c``) and release 1.0 (commit ``fb9afa0``, run ``clean-8``) stay
 buildable: check out the commit, link ``build/`` to an empty folder and run ``make signoff``.
@@ -76,6 +79,8 @@ Changes
   clock arrivals. Skew at SS fell from 64.6 to 45.6 ps.
 - The clock stage runs design repair once more with ``scan_mode`` free of case analysis, so
   that nets which both modes hold constant meet the slew limit that sign-off checks on them.
+- The ECO stage mends a hold miss that func does not time with the shift constraints read,
+  where it stopped before. The release flow's ECO finds no miss and does not enter that branch.
 - ``make drc-full`` flattens each clip before the deck runs, so every marker is read in die
   coordinates, and ``make drc-full-self-test`` shows it failing on a planted fault.
 - ``make table-compare`` compares the table units with those of 1.0 and of 1.1, and

@@ -162,6 +162,10 @@ drc-self-test-15, 15b   planted M3.W.1 on one   -          -          -         
                         clip, FAIL then PASS                                                          (FAIL); 15b caught it
 eco-hold-test-15, 15b   ECO hold branch on      +37.5,     0          -7.7,      0            0       15 stopped; 15b:
                         clean-15, FAIL          +3.4                  -0.9                            2,059 cells, 19 moved
+clean-16                make signoff at         +24.5      0          +7.6       0            0       databases of
+                        8bd3ead, PASS                                                                 clean-15
+release-16              release run on          +24.5      0          +7.6       0            0       30 passed, record
+                        clean-16, PASS                                                                compared
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -218,4 +222,10 @@ port budgets count from rose, and the deposit inputs missed setup. ``v12b`` chos
 twice and gave the density table a second branch level. It was built from the same
 placement to the routed database and through ``make signoff`` in a working copy, and failed
 only sign-off's electrical check, on one net behind ``scan_mode`` at 373 ps of slew at SS.
+
+``clean-15`` (``8ff5240``) gave the 1.2 figures. ``clean-16`` is ``make signoff`` from a clean
+checkout of ``8bd3ead``, which changes the ECO stage's hold branch; it wrote the databases,
+netlists, views and ``runs/signoff.csv`` of ``clean-15`` byte for byte (the SPEF files differ
+in their date line, the GDS in the time stamps of its cell records), and signs off 1.2. The
+DRC draws and clips and the ECO hold tests ran on the ``clean-15`` build.
 

@@ -433,3 +433,28 @@ wrote it::
 Sign-off's slack check on the routed database of ``clean-15`` before the ECO stage
 (``pre-eco-15``, ``signoff run signoff/puc.toml --only slack -D final_odb=...6_final.odb
 -D final_gds=...6_final.gds``) gave setup +37.5 ps at SS and hold +7.6 ps at FF in both modes.
+
+``clean-16`` is one ``make signoff`` from a fresh clone of ``8bd3ead``, the ECO stage's
+changed hold branch on top of ``8ff5240``, run to the end in 74 minutes with the same
+settings::
+
+    SIGNOFF PASS puc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS scan shift: 16 chains, 527 pattern bits, 990 shift cycles
+    PASS xprop: control outputs known for 600 clk cycles after reset
+    PASS correction_tb
+    clock_check: PASS
+    check_floorplan: all checks pass for build/flow/results/asap7/puc/closure/7_eco.odb
+    model_check: PASS
+
+Its ``runs/signoff.csv``, ``7_eco.odb``, netlists and Liberty views equal those of ``clean-15``
+byte for byte. The release run on its database (``release-16``, ``signoff run
+signoff/puc.toml --release -j 8``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 88 s
+    PASS  clocks       16 of 16 items passed, 310 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 137 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS puc: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -8,13 +8,20 @@ the 1.125 GHz core clock. The block is a flat ASAP7 design (`puc`) with eight tw
 SRAMs and two single-port cluster SRAMs, taken from RTL to a signed-off GDS. This is release
 1.2, described in `doc/release_notes.rst`.
 
-Release 1.2 is signed off by run `clean-15`: one `make signoff` from a clean checkout of
-commit `8ff5240`, run to the end in 75 minutes. It rebuilt every stage from synthesis to the
-routed database, ran the ECO stage, the views, the sign-off command (with `--record`, which
-renewed `runs/signoff.csv`) and the project's own checks. Sign-off gave **SIGNOFF PASS**
-with 29 checks passed and six of six planted faults caught, and every project check in the
-target passed: scan shift, four-state reset run, correction unit testbench, clock check,
-floorplan check and the timing-model check. The release run on its database (`signoff run signoff/puc.toml --release`, run `release-15`) gave **SIGNOFF PASS** with 30 checks passed and the figures compared against `runs/signoff.csv`. The figures below are from
+Release 1.2 is signed off by run `clean-16`: one `make signoff` from a clean checkout of
+commit `8bd3ead`, run to the end in 74 minutes. It rebuilt every stage from synthesis to the
+routed database, ran the ECO stage, the views, the sign-off command (with `--record`) and the
+project's own checks. Sign-off gave **SIGNOFF PASS** with 29 checks passed and six of six
+planted faults caught, and every project check in the target passed: scan shift, four-state
+reset run, correction unit testbench, clock check, floorplan check and the timing-model check.
+The release run on its database (`signoff run signoff/puc.toml --release`, run `release-16`)
+gave **SIGNOFF PASS** with 30 checks passed and the figures compared against
+`runs/signoff.csv`. `clean-16` wrote the same `runs/signoff.csv` and byte-identical databases,
+netlists and views as `clean-15`, the run of commit `8ff5240` that gave the figures below; its
+SPEF files differ only in their date line and its GDS only in the time stamps of its cell
+records. `8bd3ead` adds to `8ff5240` a change of the ECO stage's
+hold branch, which neither run entered, and records. `clean-15` also gave SIGNOFF PASS, and the
+release run on its database (`release-15`) passed with 30 checks. The figures below are from
 `clean-15` unless another run is named; `runs/release_1_2.rst` sets them against 1.1 and 1.0,
 and `runs/runs.rst` holds the history of every earlier run.
 
@@ -80,16 +87,16 @@ netlists; the 1.2 table units compared with those of 1.1 and 1.0 by proof and by
 grid, placement, clock tree with the two table gate levels, routing and GDS; the hold repair
 by endpoint class, with its margins measured again on 1.2 (`runs/hold_estimate_1_2.rst`); the
 clock power by part (`runs/clock_power.rst`); the ECO stage's leakage recovery and its search for violations (its hold branch is open, below); the hand-off views and the
-timing-model check; one uninterrupted `make signoff` from a clean checkout of `8ff5240`
-(`clean-15`, SIGNOFF PASS with every project check passing) and the release run on its
-database. `signoff/pending` is empty; the locked limits, testbench and cases are equal to
+timing-model check; one uninterrupted `make signoff` from a clean checkout of `8bd3ead`
+(`clean-16`, SIGNOFF PASS with every project check passing, the databases of `clean-15`) and
+the release run on its database. `signoff/pending` is empty; the locked limits, testbench and cases are equal to
 their locked copies, and the pending list stays empty, which the lock allows.
 
 Open, or covered only in part:
 
 - DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 22, 31 and 45, run `drc-draws-15`) reached 134 of the 204 windows, all with 0 judged markers. The project's own stand-in, `make drc-full`, runs the flow's deck on flattened clips of the other 70 windows, x0y0 included, and passes there (`drc-clips-15`): every marker is of a rule that the draws list as one that stock blocks break. It cannot judge ACTIVE.LUP.1 (a 30 um reach) on a clip, and it is not a sign-off result (`runs/drc_coverage.rst`).
 - The clip check's self-test (`make drc-full-self-test`) failed on the 1.2 inputs in run `drc-self-test-15`: the check found the planted M3.W.1 marker and passed it, because one window report of the seed-45 draw holds an M3.W.1 marker that sign-off's violation list of that draw leaves out, and the check took every rule in a passing draw's reports as shown and passed. The check now passes a rule only where sign-off lists it as one that stock blocks break (commit `b3f4fca`); on the same inputs the full check still passes and the self-test passes (`drc-clips-15b`, `drc-self-test-15b`). Where that M3.W.1 marker of the seed-45 report lies against its window, and whether it is a real shape, was not traced.
-- The ECO hold test (`make eco-hold-test`, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database. In run `eco-hold-test-15` the ECO stage stopped with a Tcl domain error on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. Commit `8bd3ead` mends such pins with shift read; with it (`eco-hold-test-15b`) the stage placed 2,059 delay cells, left 3 pins for want of setup slack and routed clean, and the check failed on 19 endpoints that had no miss before the ECO and got no cell (worst -0.5 ps), moved by the route of the new nets. That is the failure of 1.0 (an untouched SRAM address pin moved from +0.5 to -0.1 ps) at a larger scale: the stage runs one round (`runs/eco_hold_test.rst`). In the release flow the ECO found no miss and never entered that branch. The change came after `clean-15`, and no clean run of `8bd3ead` is recorded yet.
+- The ECO hold test (`make eco-hold-test`, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database. In run `eco-hold-test-15` the ECO stage stopped with a Tcl domain error on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. Commit `8bd3ead` mends such pins with shift read; with it (`eco-hold-test-15b`) the stage placed 2,059 delay cells, left 3 pins for want of setup slack and routed clean, and the check failed on 19 endpoints that had no miss before the ECO and got no cell (worst -0.5 ps), moved by the route of the new nets. That is the failure of 1.0 (an untouched SRAM address pin moved from +0.5 to -0.1 ps) at a larger scale: the stage runs one round (`runs/eco_hold_test.rst`). In the release flow the ECO found no miss and never entered that branch. `clean-16` ran the changed stage from a clean checkout of `8bd3ead`.
 - Branch coverage reads 99.47% (187 of 188) against 99.49% (193 of 194) in 1.0. The one
   uncovered branch is the same in all three releases, the `scan_mode` side of
   `rtl/reset_sync.sv` line 19, and the difference is the six load-enable branches of the
@@ -120,7 +127,7 @@ Open, or covered only in part:
 
 ## Building and testing
 
-The test command is `make ci` (also run by `.ci/run`, which passed at commit `353c23c` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 713 s; later commits change only records and the DRC clip check, which neither `make ci` nor `make signoff` runs). It runs sign-off's lock,
+The test command is `make ci` (also run by `.ci/run`, which passed at commit `f3216f9` in a fresh clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 770 s; later commits change only records). It runs sign-off's lock,
 design, bench, coverage and mutants checks, the correction unit testbench (`tb/unit/run.sh`),
 the four-state reset run (`scripts/xprop/run.sh`), the table compare, the flow through
 placement with the floorplan check (`scripts/check_floorplan.tcl`), and sign-off's early
