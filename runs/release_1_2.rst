@@ -8,6 +8,9 @@ Release 1.2 gives each of the three tables its table gate back, above the entry 
 release 1.2 is run ``clean-15`` (commit ``8ff5240``). Each is one ``make signoff`` from a
 clean checkout with ``NUM_CORES`` = 12, and every figure below comes from that run unless
 another is named.
+Release 1.2 is signed off by ``clean-16``, the same target from a clean checkout of
+``8bd3ead``, which adds to ``8ff5240`` only a change of the ECO stage's hold branch (entered in
+neither run) and records, and which wrote the databases and figures of ``clean-15``.
 
 Figures
 =======
