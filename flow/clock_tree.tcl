@@ -96,3 +96,14 @@ if {[llength $::table_gates] != 3} {
   utl::error FLW 949 "expected 3 table gates, found [llength $::table_gates]"
 }
 detailed_placement
+
+# spare flops stay off the tree, with their clock pins on their group's tie-low
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_flop [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![string match spare_g*_low [$net getName]]} {
+    utl::error FLW 974 "spare flop [$inst getName] has its clock pin off its tie-low"
+  }
+}

@@ -32,6 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION ?= 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

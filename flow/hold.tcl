@@ -122,7 +122,7 @@ proc hold_endpoint_classes {} {
       }
       continue
     }
-    if {![string match SDF* [$master getName]]} {
+    if {![string match SDF* [$master getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set iterm [$inst findITerm SI]

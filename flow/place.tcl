@@ -84,3 +84,7 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 963 "$moved port buffers moved back to their pins"
+
+# spare groups, after the chains, so that no spare flop is stitched
+source $::env(FLOW_DIR)/spares.tcl
+spare_insert

@@ -10,7 +10,8 @@ proc leakage_candidates {guard} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(ICG|TAP|FILL|DECAP)} $master]} {
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(ICG|TAP|FILL|DECAP)} $master]
+        || [string match spare_g* [$inst getName]]} {
       continue
     }
     set lvt [$db findMaster [string map {_75t_SL _75t_L} $master]]

@@ -202,7 +202,7 @@ proc scan_stitch_chains {core_chains cfg_chain} {
   set cfg_flops {}
 
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -352,7 +352,7 @@ proc scan_restitch_by_leaf {core_chains cfg_chain} {
   set block [ord::get_db_block]
   set domains [dict create clk {} cfg_clk {}]
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set root [scan_clock_root [$inst findITerm CLK]]

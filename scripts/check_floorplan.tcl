@@ -432,7 +432,7 @@ proc chain_next {net} {
 
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }

@@ -58,6 +58,9 @@ def read_outputs(paths):
     return outputs
 
 
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop$")
+
+
 def is_scan_flop(cell):
     return cell.startswith("SDF")
 
@@ -246,15 +249,29 @@ def main():
 
     # a clock gate whose test enable is off scan_en still shifts while its functional enable
     # happens to be high, which a random pattern keeps high, so the connection is checked here
+    # spare flops are the second exception to full scan: every input on their group's tie-low
+    tie_low = {connections.get("L") for cell, connections in instances.values() if cell.startswith("TIELO")}
+    spares = sorted(name for name, (cell, _) in instances.items() if is_scan_flop(cell) and SPARE_FLOP.match(name))
+    for name in spares:
+        connections = instances[name][1]
+        loose = [pin for pin in ("CLK", "D", "SE", "SI") if connections.get(pin) not in tie_low]
+        if loose:
+            errors.append(f"spare flop {name}: {' '.join(loose)} not on a tie-low")
+        if name in on_chain:
+            errors.append(f"spare flop {name} is on a chain")
+    print(f"{len(spares)} spare flops, every input on a tie-low unless listed below")
+
     off_enable = []
     for name, (cell, connections) in instances.items():
+        if name in spares:
+            continue
         if is_scan_flop(cell) or cell.startswith("ICG"):
             if netlist.buffered_source(connections.get("SE")) != "scan_en":
                 off_enable.append(name)
     if off_enable:
         errors.append(f"{len(off_enable)} scan flops or clock gates with SE not on scan_en (first {off_enable[0]})")
 
-    scan_flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell)]
+    scan_flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and name not in spares]
     unchained = [name for name in scan_flops if name not in on_chain]
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain (first {unchained[0]})")
