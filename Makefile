@@ -261,3 +261,19 @@ routed-image:
 final-image:
 	IMAGE_ODB=$(RESULTS)/7_eco.odb IMAGE_BOXES=$(REPORTS)/7_eco_units.txt openroad -no_init -exit flow/image.tcl
 	klayout -zz -rd boxes_file=$(REPORTS)/7_eco_units.txt -rd png_file=runs/puc_final.png -r flow/image.py
+
+# ECO 1: its patch on a copy of the RTL, model, bench and cases, whose cases are generated
+# again by the patched model; the frozen design in rtl/ still builds the base
+ECO1_DIR = build/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+.PHONY: eco1-src
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl model sim tb design.json $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	cd $(ECO1_SRC) && for patch in $(sort $(wildcard $(CURDIR)/eco/eco1*.patch)); do \
+		patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	python3 $(ECO1_SRC)/tests/cases/gen_cases.py > $(ECO1_DIR)/gen_cases.log
+	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
+

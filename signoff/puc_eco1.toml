@@ -1,0 +1,35 @@
+include = ["signoff/puc.limits.toml", "signoff/puc_block.toml"]
+name = "puc_eco1"
+design = "build/eco1/design.json"
+
+[vars]
+base_odb = "build/flow/results/asap7/puc/closure/7_eco.odb"
+final_odb = "build/flow/results/asap7/puc/closure/8_eco1.odb"
+final_gds = "build/flow/results/asap7/puc/closure/8_eco1.gds"
+
+[files]
+synth = "build/flow/results/asap7/puc/eco1/1_2_yosys.v"
+odb = "$final_odb"
+gds = "$final_gds"
+
+# ECO 1 is a metal-only change on the base's routed database
+[frozen]
+start = "$base_odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "ECO 1 connects spare cells in the metal and via layers only; every cell, its place, the pins, the outline and the clock tree stay those of the base"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
