@@ -173,7 +173,7 @@ drc-full-self-test:
 # every check runs, and the target fails if any of them failed
 FINAL_ODB = $(RESULTS)/7_eco.odb
 
-signoff: views
+signoff: views views-eco1 eco1-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	scripts/scan_shift/run.sh $(FINAL_ODB) || status=1; \
@@ -183,6 +183,13 @@ signoff: views
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
+	signoff run signoff/puc_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	SCAN_SHIFT_BUILD=build/scan_shift_eco1 scripts/scan_shift/run.sh $(RESULTS)/8_eco1.odb || status=1; \
+	XPROP_BUILD=build/verif/xprop_eco1 scripts/xprop/run.sh $(ECO1_SRC)/rtl || status=1; \
+	CLOCK_ODB=$(RESULTS)/8_eco1.odb CLOCK_SPEF_SLOW=$(RESULTS)/8_eco1.spef CLOCK_SPEF_FAST=$(RESULTS)/8_eco1.spef \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
+	PLACED_ODB=$(RESULTS)/8_eco1.odb FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	MODEL_CHECK_DIR=build/model_check_eco1 $(MAKE) --no-print-directory model-check VIEW_STEM=8_eco1 VIEWS_DIR=$(ECO1_VIEWS) || status=1; \
 	exit $$status
 
 # the table units in rtl/ against those of releases 1.0 and 1.1, by proof and by random simulation
@@ -239,8 +246,7 @@ ECO_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 .PHONY: eco
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(LOGS)
-	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco.log -exit flow/eco.tcl
-	ECO_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow openroad -no_init -threads 8 -log $(LOGS)/7_eco_left.log -exit flow/eco_left.tcl
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow flow/eco_rounds.sh $(RESULTS) $(LOGS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/7_eco.def \
 		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
 		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \
@@ -276,4 +282,28 @@ eco1-src:
 		patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	python3 $(ECO1_SRC)/tests/cases/gen_cases.py > $(ECO1_DIR)/gen_cases.log
 	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
+
+# the patched RTL synthesised alone, for equivalence with the ECO netlist
+ECO1_NETLIST = build/flow/results/asap7/puc/eco1/1_2_yosys.v
+.PHONY: eco1-synth
+eco1-synth: eco1-src
+	$(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | sort | tr '\n' ' ')" $(ECO1_NETLIST)
+
+# ECO 1's rounds on the base's routed database, then its GDS as for the base
+.PHONY: eco1
+eco1: $(RESULTS)/7_eco.odb
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow eco/eco1.sh $(RESULTS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/8_eco1.def \
+		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/8_eco1.gds \
+		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/8_eco1_merge.log 2>&1
+
+$(RESULTS)/8_eco1.odb:
+	$(MAKE) --no-print-directory eco1
+
+# ECO 1's hand-off views
+ECO1_VIEWS = build/views_eco1
+.PHONY: views-eco1
+views-eco1: $(RESULTS)/8_eco1.odb
+	$(MAKE) --no-print-directory views VIEW_STEM=8_eco1 VIEWS_DIR=$(ECO1_VIEWS)
 

@@ -226,6 +226,26 @@ and reported by bit 13 of its event's header. It never stalls ``cin``.
 must take a flit in every cycle in which ``cout_valid`` is high. The sink must not rely on
 the flits of one event being in consecutive cycles.
 
+Release 1.3 comes in two versions with the same ports, pins and timing budgets. The base
+sends every flit above, as 1.2 does. ECO 1 does not send a cluster flit whose corrected
+energy is zero.
+
+===========================================  ==================  ==================
+Output flit                                  base                ECO 1
+===========================================  ==================  ==================
+header, any bunch ID and flags               sent                sent
+cluster, corrected energy 1 or more          sent                sent
+cluster, corrected energy 0                  sent                not sent
+===========================================  ==================  ==================
+
+In ECO 1 ``cout_valid`` stays low in the cycle in which such a cluster would have been sent,
+and ``cout_data`` still shows the flit there. The test is made on cluster flits alone (bit 63
+low), because a header with bunch ID 0 and no flags also has [15:0] at zero. An event whose
+clusters all correct to zero therefore sends its header alone, and the next event's header
+can follow a suppressed cluster in the next cycle. The flits that are sent keep their order
+and their cycles, the correction latency is unchanged, and no status counter changes,
+because none counts output flits.
+
 The correction of an event can start only when its densities are complete and the cluster
 header of the next event has closed its cluster event. A cluster stream that stops without
 that header keeps the density table held, and the deposit streams then stop at their next

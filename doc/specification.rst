@@ -312,8 +312,10 @@ A gate that serves state flops (valid flags, counters, control) has the synchron
 ORed into its enable, so those flops see edges during a reset.
 
 Every flop is scanned except the eight synchronizer stages (both stages of each ``reset_sync``
-and of the two ``sync_bit`` synchronizers of the register port). These are left out so that
-no chain passes through a clock-domain crossing. The flops on ``clk`` form 15 chains
+and of the two ``sync_bit`` synchronizers of the register port) and, from release 1.3, the
+spare flops (section Spare cells). The synchronizer stages are left out so that no chain
+passes through a clock-domain crossing, and the spare flops because they carry no function
+until a metal-only change connects them. The flops on ``clk`` form 15 chains
 and those on ``cfg_clk`` one chain, on ``scan_in[15:0]`` and ``scan_out[15:0]``. The chains
 are stitched after placement, so in RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 Shift runs at 100 MHz on both clocks.
@@ -376,6 +378,62 @@ block.
                | register_port, reset_sync, event_control, status_counters       |
          y = 0 +-----------------------------------------------------------------+
                x = 0, clk at the southwest corner          south: reg, resets, scan   x = 166
+
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare cells, so that a late functional change can be
+made in the metal and via layers alone. The spares come in groups of one fixed mix, chosen
+from the kinds of change that such a block meets late.
+
+============================  ===================================  =====================================
+Kind of change                Cells of a group                     Masters
+============================  ===================================  =====================================
+qualify a valid or an enable  two-input AND, OR, NAND, NOR         ``AND2x2``, ``OR2x2``, ``NAND2x1``,
+                                                                   ``NOR2x1``
+invert, buffer, delay         two inverters, two buffers           ``INVx1``, ``BUFx2``
+wide compare or decode        four-input NAND and NOR              ``NAND4xp75``, ``NOR4xp75``
+select between two sources    AO22, an inverter on the select      ``AO22x1``
+gate a pair of terms          AOI22, OAI22                         ``AOI22xp5``, ``OAI22xp5``
+compare or parity bit         XOR2                                 ``XOR2xp5``
+one state bit                 scan flop                            ``SDFHx1``
+constants                     tie-low, tie-high                    ``TIELOx1``, ``TIEHIx1``
+============================  ===================================  =====================================
+
+All masters are LVT. The library has no multiplexer, so the AO22 with one of the group's
+inverters on the select serves as one. The four-input gates exist only as ``xp25`` and
+``xp75``, and the stronger one is taken. ECO 1 (section RTL change log) is the first worked
+case. Its zero test of a cluster flit is cout_valid_q AND (bit 63 OR any of bits 15 to 0),
+seven gates: four NOR4 on the energy bits, a NAND4 of their outputs, an OR2 with bit 63 and
+an AND2 with the registered valid. Since a group holds one NOR4, ECO 1 takes cells from four
+groups, which is why the groups are densest beside the output stage.
+
+A group has 17 cells (1.88 um2) in three rows of about 2.4 um, narrower than the 2.78 um
+between two of the sort's blockage strips. ``flow/spares.tcl`` places the groups after global
+placement, first over the registers of ``correction``, ``register_port`` and
+``event_control`` at a reach of 12 um, and then over every logic cell at 17 um. Each group
+goes to the logic cell farthest from every group placed so far, at the nearest free sites
+(no macro, tap, blockage strip or other group), until every cell lies within reach. Half the
+reach gives twice the density of groups where late changes are most likely. The 17 um leave
+3 um to the reach of 20 um that the floorplan check applies to the final database, for the
+cells that legalization and repair move. The groups are placed FIRM, so that no later
+placement moves them.
+
+Every input of a group, the flop's clock, data, scan-in and scan-enable included, is tied to
+the group's tie-low, and every output is left open. The spare flops are therefore on no
+chain and no clock net and add no clock power. The spare gates, the ties and the tie-low nets
+are ``dont_touch``. The spare flops are not, because a ``dont_touch`` flop stops the clock
+tree builder (ODB-0370). Instead the chain stitching, the tree's own checks, the hold
+classes and the leakage recovery leave every cell named ``spare_g*`` out by name, and the
+repairs never see a spare flop, whose pins are all on a ``dont_touch`` net and whose
+output is open.
+
+The floorplan sizes the core for the netlist and the spares together. The groups are placed
+only after global placement, so ``flow/floorplan_size.tcl`` reserves their area from an
+estimate of one group to 313 um2 of core outside the macros (46 groups on the placement of
+release 1.2), and scales the utilization setting so that the netlist and the reserved
+spares fill 52% of the core. ``scripts/check_floorplan.tcl`` measures the starting
+utilization with the spares actually placed.
 
 Clock plan
 ==========

@@ -1,6 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(ECO_RESULTS)
 set record $results/7_eco_changes.txt
+set round 0
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+# a later round starts from the database of the round before, with its extracted wires
+set start 6_final
+if {$round > 0} {
+  set start 7_eco
+}
 set_thread_count 8
 
 # libraries of both corners
@@ -18,7 +27,7 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
 
-read_db $results/6_final.odb
+read_db $results/$start.odb
 set ::clock_tree_built 1
 set ::env(PUC_SDC) constraints/func.sdc
 set ::env(PUC_SHIFT_SDC) constraints/shift.sdc
@@ -27,12 +36,15 @@ read_mode func
 set block [ord::get_db_block]
 # extraction drops the detailed router's patches from the wires, so the routed database's
 # own SPEF is read here, and the database is written before any extraction
-read_spef $results/6_final.spef
+read_spef $results/$start.spef
 
 # leakage recovery, ahead of the search for violations, which then sees its swaps; the guard
 # leaves 5 ps over the release's setup target of 20 ps
 source $::env(FLOW_DIR)/power.tcl
-set leakage_swaps [recover_leakage 25 200 250]
+set leakage_swaps {}
+if {$round == 0} {
+  set leakage_swaps [recover_leakage 25 200 250]
+}
 
 # violating endpoints of the routed database, in both modes and at both corners
 proc violations {delay} {
@@ -66,8 +78,8 @@ foreach mode {func shift} {
 }
 read_mode func
 
-set channel [open $record w]
-puts $channel "eco on $results/6_final.odb with its SPEF, both corners"
+set channel [open $record [expr {$round == 0 ? "w" : "a"}]]
+puts $channel "eco round $round on $results/$start.odb with its SPEF, both corners"
 puts $channel "[llength $leakage_swaps] cells from SLVT back to LVT for leakage, no wire changed"
 if {[llength $lines] == 0} {
   puts $channel "no endpoint misses setup or hold in func or shift; the database is written unchanged"
@@ -118,7 +130,7 @@ if {[llength $lines]} {
   set candidates {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set setup_keep 5
   set hold_keep 11
-  set ::eco_hold_index 0
+  set ::eco_hold_index [expr {10000 * $round}]
   proc mend_hold {pins candidates setup_keep hold_keep channel} {
     set block [ord::get_db_block]
     dict for {pin slack} $pins {

@@ -10,8 +10,8 @@
 # Passes when
 #  - the check (check.tcl) fails on the routed database as read with the raised
 #    constraints, so the input has hold misses and the check can fail;
-#  - the ECO record lists hold misses, and a delay cell for each or the setup slack that
-#    kept it out;
+#  - the ECO record lists hold misses, and for each a delay cell or the setup slack that
+#    kept it out, over the rounds of flow/eco_rounds.sh;
 #  - the detailed router reports no violation after the ECO's route;
 #  - the check passes on the ECO database with its new SPEF: no setup miss, and no hold
 #    miss other than those that the record leaves for want of setup slack, in func or
@@ -60,23 +60,29 @@ if [ $status -ne 1 ] || ! grep -q '^check: FAIL' "$work/check_before.log"; then
   exit 1
 fi
 
-(cd "$work" && ECO_RESULTS=$work/results FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
-  openroad -no_init -threads 8 -log "$work/eco.log" -exit "$root/flow/eco.tcl" > "$work/eco.out" 2>&1 && \
-  ECO_RESULTS=$work/results FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
-  openroad -no_init -threads 8 -log "$work/eco_left.log" -exit "$root/flow/eco_left.tcl" >> "$work/eco.out" 2>&1)
+(cd "$work" && FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow "$root/flow/eco_rounds.sh" "$work/results" "$work" \
+  > "$work/eco.out" 2>&1)
 status=$?
+cat "$work/eco.out"
 record=$work/results/7_eco_changes.txt
 if [ $status -ne 0 ] || [ ! -s "$work/results/7_eco.odb" ] || [ ! -s "$work/results/7_eco.spef" ] || [ ! -s "$record" ]; then
   echo "eco-hold-test: FAIL, the ECO stage stopped (exit $status, log $work/eco.out)"
   exit 1
 fi
-misses=$(awk '$1 == "hold" {print $NF}' "$record" | sort -u | wc -l)
+# every hold miss of every round gets a delay cell or a line on the cells tried; a pin that
+# one round gives up can be mended by a later one
+awk '$1 == "hold" {print $NF}' "$record" | sort -u > "$work/missed.txt"
+sed -n -E 's/^(BUFx2_ASAP7_75t_L|HB[1-4]xp67_ASAP7_75t_L) ahead of ([^ ]*) .*/\2/p' "$record" | sort -u > "$work/mended.txt"
+sed -n 's/^no delay cell ahead of \([^ ]*\) .*/\1/p' "$record" | sort -u | comm -23 - "$work/mended.txt" > "$work/left.txt"
+misses=$(grep -c . "$work/missed.txt")
 cells=$(grep -c -E '^(BUFx2_ASAP7_75t_L|HB[1-4]xp67_ASAP7_75t_L) ahead of ' "$record")
-skipped=$(grep -c '^no delay cell ahead of ' "$record")
-echo "eco-hold-test: record lists $misses hold endpoints, $cells delay cells and $skipped left for want of setup slack"
-grep '^left \|^after the ECO\|nets routed again' "$record" | head -20
-if [ "$misses" -eq 0 ] || [ "$cells" -eq 0 ] || [ $((cells + skipped)) -ne "$misses" ]; then
-  echo "eco-hold-test: FAIL, the record does not account for each hold miss"
+skipped=$(grep -c . "$work/left.txt")
+rounds=$(grep -c '^eco round ' "$record")
+unaccounted=$(cat "$work/mended.txt" "$work/left.txt" | sort -u | comm -23 "$work/missed.txt" - | wc -l)
+echo "eco-hold-test: $rounds rounds; record lists $misses hold endpoints, $cells delay cells and $skipped left for want of setup slack"
+grep '^eco round \|^left \|^after the ECO\|nets routed again' "$record" | head -40
+if [ "$misses" -eq 0 ] || [ "$cells" -eq 0 ] || [ "$unaccounted" -ne 0 ]; then
+  echo "eco-hold-test: FAIL, the record does not account for each hold miss ($unaccounted without a line)"
   exit 1
 fi
 if [ ! -e "$work/results/7_eco_drc.rpt" ] || [ -s "$work/results/7_eco_drc.rpt" ]; then
@@ -85,7 +91,6 @@ if [ ! -e "$work/results/7_eco_drc.rpt" ] || [ -s "$work/results/7_eco_drc.rpt" 
 fi
 
 # the pins that the record leaves with their miss, for want of setup slack
-sed -n 's/^no delay cell ahead of \([^ ]*\) .*/\1/p' "$record" > "$work/left.txt"
 CHECK_LEFT=$work/left.txt check "$work/results/7_eco.odb" "$work/results/7_eco.spef" "$cells" "$work/check_after.log"
 status=$?
 grep '^check:' "$work/check_after.log" | grep -v 'eco_hold cells'
