@@ -95,7 +95,14 @@ xprop:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-ci: function unit xprop early table-compare
+ci: function function-eco1 unit xprop early table-compare
+
+# ECO 1's lock, design and bench on the patched copy; its configuration must include the
+# locked limits, which the lock check shows only by the absence of a note
+.PHONY: function-eco1
+function-eco1: eco1-src
+	signoff run signoff/puc_eco1.toml --only lock,design,bench --out build/signoff/function-eco1 -j $(SIGNOFF_JOBS)
+	python3 scripts/lock_note.py build/signoff/function-eco1/report.json
 
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
@@ -184,6 +191,7 @@ signoff: views views-eco1 eco1-synth
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	signoff run signoff/puc_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	python3 scripts/lock_note.py build/signoff/puc_eco1/report.json || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_eco1 scripts/scan_shift/run.sh $(RESULTS)/8_eco1.odb || status=1; \
 	XPROP_BUILD=build/verif/xprop_eco1 scripts/xprop/run.sh $(ECO1_SRC)/rtl || status=1; \
 	CLOCK_ODB=$(RESULTS)/8_eco1.odb CLOCK_SPEF_SLOW=$(RESULTS)/8_eco1.spef CLOCK_SPEF_FAST=$(RESULTS)/8_eco1.spef \
