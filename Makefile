@@ -120,7 +120,7 @@ VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_STEM=$(VIEW_
 VIEW_OPENROAD = openroad -no_init -threads $(VIEW_THREADS) -exit
 VIEW_FILES = $(foreach corner,slow fast,$(VIEWS_DIR)/puc_$(corner).lib \
                $(foreach mode,func shift,$(VIEWS_DIR)/puc_$(mode)_$(corner).sdc $(VIEWS_DIR)/puc_$(mode)_$(corner)_timing.rpt)) \
-             $(VIEWS_DIR)/puc_scan_chains.json
+             $(VIEWS_DIR)/puc_scan_chains.json $(VIEWS_DIR)/puc.lef
 
 views: $(VIEW_RESULTS)/$(VIEW_STEM).odb
 	$(if $(filter build/%,$(VIEWS_DIR)),,$(error VIEWS_DIR must lie under build/))
@@ -145,6 +145,9 @@ $(VIEWS_DIR)/puc_%_timing.rpt: $(VIEWS_DIR)/puc_%.sdc
 
 $(VIEWS_DIR)/puc_scan_chains.json:
 	$(VIEW_ENV) $(VIEW_OPENROAD) scripts/scan_chains.tcl
+
+$(VIEWS_DIR)/puc.lef:
+	$(VIEW_ENV) $(VIEW_OPENROAD) flow/abstract.tcl
 
 # timing models in a small context against the flat timing of the same database
 .PHONY: model-check
@@ -192,6 +195,8 @@ signoff: views views-eco1 eco1-synth
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
 	signoff run signoff/puc_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	python3 scripts/lock_note.py build/signoff/puc_eco1/report.json || status=1; \
+	cmp $(VIEWS_DIR)/puc.lef $(ECO1_VIEWS)/puc.lef && echo "PASS lef: ECO 1's abstract equals the base's" \
+		|| { echo "FAIL lef: ECO 1's abstract differs from the base's"; status=1; }; \
 	SCAN_SHIFT_BUILD=build/scan_shift_eco1 scripts/scan_shift/run.sh $(RESULTS)/8_eco1.odb || status=1; \
 	XPROP_BUILD=build/verif/xprop_eco1 scripts/xprop/run.sh $(ECO1_SRC)/rtl || status=1; \
 	CLOCK_ODB=$(RESULTS)/8_eco1.odb CLOCK_SPEF_SLOW=$(RESULTS)/8_eco1.spef CLOCK_SPEF_FAST=$(RESULTS)/8_eco1.spef \

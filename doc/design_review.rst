@@ -120,3 +120,58 @@ fix taken for each.
      - Both resets are asserted and released at a clock edge in ``reset_sync``. Minimum lengths of 8 ``clk`` and
        4 ``cfg_clk`` cycles.
      - ``test=reset_min``, ``test=reset_core``, ``test=reset_cfg``
+
+Spare cells and ECO 1
+=====================
+
+The plan of release 1.3 for spare cells and metal-only changes was read for failures across
+ordinary operation, limits, resets and mode changes, and the budgets. Three faults were taken
+and the plan fixed. The fourth was tried on the sign-off command and not reproduced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R14
+     - Spares go in after global placement with dont_touch on every cell of a group, the scan flop
+       included. The clock tree builder stops with ODB-0370 at the first such flop, hours into
+       ``make signoff``, while CI (to global placement) passes.
+     - serious
+     - Spare gates and ties are dont_touch, spare flops are not. The chain stitching, the tree's
+       check, the hold classes and the leakage recovery leave spare flops out by name. They are the
+       second exception to full scan.
+     - base flow through the tree and routing in ``make signoff``; floorplan check: no spare flop
+       on a chain or clock net
+   * - R15
+     - The mix names a MUX2. The library has no multiplexer, so a script that builds groups by
+       master name stops at the first group or leaves every group short.
+     - serious
+     - An AO22 with the group's inverter on the select serves as the multiplexer. The four-input
+       NAND and NOR are ``xp75``.
+     - floorplan check: masters of every group on the placed base
+   * - R16
+     - Energy 100, area 256, density 25 gives subtrahend 100 and corrected energy 0. A patch of the
+       RTL alone leaves the model expecting the flit. With the model patched, a zero test on
+       [15:0] without bit 63 drops a header with bunch ID 0 and no flags, which random IDs reach
+       about once in 4,096 events, so a mutant without the bit-63 term survives.
+     - serious
+     - The patch carries the model, testbench and cases with the RTL. The zero test applies to
+       cluster flits alone.
+     - ECO 1 bench run ``zero`` (an event of zero clusters, a zero cluster last before a header,
+       a subtrahend equal to the energy, a header with bunch ID 0, a core reset with zero
+       clusters in flight); the ``zero_test_no_bit63`` fault of ``signoff/puc_eco1.toml``
+   * - R17
+     - ``signoff/puc_eco1.toml`` includes ``signoff/puc.limits.toml``, not a locked file of its own
+       name, so the lock check would fail on every ECO run.
+     - not a fault
+     - None needed. The lock check passes a configuration of another name that includes the locked
+       file, with no note, and passes one that includes an unlocked copy with the note that its
+       limits are its own. ``scripts/lock_note.py`` fails a run with that note, and was seen to
+       fail on a configuration that includes an unlocked copy.
+     - ``make function-eco1`` in CI and ``make signoff``, lock check without the note
+

@@ -80,18 +80,27 @@ proc touch {net} {
   }
 }
 
-# an input of a spare moves from its tie-low onto a signal net
+# An input of a spare moves from its tie-low onto a signal net. The spare and its tie-low
+# are dont_touch, which odb enforces on every connection, so both are released for the edit
+# and held again after it.
 proc connect_input {inst pin net} {
   set iterm [$inst findITerm $pin]
-  touch [$iterm getNet]
+  set low [$iterm getNet]
+  touch $low
+  $inst setDoNotTouch 0
+  $low setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $low setDoNotTouch 1
+  $inst setDoNotTouch 1
   touch $net
 }
 
 proc output_net {inst name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
+  $inst setDoNotTouch 0
   [$inst findITerm Y] connect $net
+  $inst setDoNotTouch 1
   touch $net
   return $net
 }
