@@ -1,6 +1,9 @@
-=========================
-Celestite-PUC release 1.2
-=========================
+======================
+Celestite-PUC releases
+======================
+
+Release 1.2
+===========
 
 Release 1.2 of ``puc``, the pileup density estimator and cluster energy subtractor of one
 endcap trigger slice, replaces release 1.1 (commit ``4b4d73c``, run ``clean-14``) as the
@@ -9,19 +12,37 @@ unchanged. Each of the density, reciprocal and area tables has its table gate ag
 the entry gates of 1.1, so the entry gates are clocked only in write cycles and the block
 draws 0.65 mW less on the workload at SS than 1.1, and 0.59 mW less than 1.0. Its figures come
 from run ``clean-15``, one ``make signoff`` in a clean checkout of commit ``8ff5240``, which
-gave SIGNOFF PASS. The release is signed off by run ``clean-16``, one ``make signoff`` in a clean
-checkout of commit ``8bd3ead`` (which adds a change of the ECO stage's hold branch that neither
-run entered), run to the end in 74 minutes: **SIGNOFF PASS** with 29 checks passed and six of
-six planted faults caught, every project check passing, and the databases, netlists, views and
-``runs/signoff.csv`` of ``clean-15``. ``signoff run signoff/puc.toml --release`` on its database
-(run ``release-16``) gave SIGNOFF PASS with 30 checks passed and the figures compared against
-``runs/signoff.csv``, as did ``release-15`` on the ``clean-15`` database.
+gave SIGNOFF PASS.
 
-Release 1.1 (commit ``4b4d73c``) and release 1.0 (commit ``fb9afa0``, run ``clean-8``) stay
-buildable: check out the commit, link ``build/`` to an empty folder and run ``make signoff``.
+The release is signed off by run ``clean-16``, one ``make signoff`` in a clean checkout of
+commit ``8bd3ead`` (which adds a change of the ECO stage's hold branch that neither run
+entered), run to the end in 74 minutes. It rebuilt every stage from synthesis to the routed
+database and ran the ECO stage, the views, the sign-off command (with ``--record``) and the
+project's own checks. Sign-off gave **SIGNOFF PASS** with 29 checks passed and six of six
+planted faults caught, and every project check of the target passed: scan shift, four-state
+reset run, correction unit testbench, clock check, floorplan check and timing-model check. It
+wrote the databases, netlists, views and ``runs/signoff.csv`` of ``clean-15``.
+``signoff run signoff/puc.toml --release`` on its database (run ``release-16``) gave SIGNOFF
+PASS with 30 checks passed and the figures compared against ``runs/signoff.csv``, as did
+``release-15`` on the ``clean-15`` database.
+
+Release 1.2 rebuilds from commit ``8bd3ead``. Releases 1.1 and 1.0 stay buildable from their
+own commits (below): check out the commit, link ``build/`` to an empty folder and run
+``make signoff``.
+
+Layout
+------
+
+``runs/puc_final.png`` shows the cells of the final database (``7_eco.odb`` of run
+``clean-15``) coloured by unit, made by ``make final-image``. The four bank pairs (hatched)
+lie along the north edge with the ingest (orange), accumulators (red) and readout (yellow)
+between and below them. The cluster SRAM pair and cluster buffer (purple) are on the west and
+the sort network (green) is in the centre over its blockage strips. The density unit (cyan)
+and the correction (blue) fill the south half, and the status counters (olive) and register
+port (pink) lie along the south edge. The clock, repair and hold cells are grey.
 
 What changes for the chip
-=========================
+-------------------------
 
 ===============================  ===============================  ====================================================
 Item                             1.1                              1.2
@@ -44,7 +65,7 @@ The views, their names and the way they are written are unchanged. Every figure 
 column is from ``clean-15``, the model's insertion delay from its model check.
 
 Contents
-========
+--------
 
 ===========================  ==============================================================
 Part                         Content
@@ -67,7 +88,7 @@ views (built, not stored)    GDS, netlist, LEF, SPEF, Liberty at SS and FF with 
 ===========================  ==============================================================
 
 Changes
-=======
+-------
 
 - Each table has a table gate enabled by its write (``u_table_gate`` on
   ``product_valid_q``, ``u_reciprocal_gate`` on ``reciprocal_write``, ``u_area_gate`` on
@@ -87,7 +108,7 @@ Changes
   ``make clock-power`` splits the clock network's power by part.
 
 Figures
-=======
+-------
 
 =================================  ===========================================================  ==================
 Figure                             Measured                                                     Target
@@ -116,21 +137,23 @@ slack check on the routed database before the ECO stage) and the DRC from ``drc-
 ``runs/release_1_2.rst`` sets every figure against 1.1 and 1.0, with the clock power by part.
 
 Known limits
-============
+------------
 
 - DRC is judged by sign-off only on the windows that it draws: seven draws on the release layout (the default and seeds 7, 13, 20, 22, 31 and 45, run ``drc-draws-15``) reached 134 of the 204 windows, all with 0 judged markers. The project's own stand-in, ``make drc-full``, runs the flow's deck on flattened clips of the other 70 windows, x0y0 included, and passes there (``drc-clips-15``): every marker is of a rule that the draws list as one that stock blocks break. It cannot judge ACTIVE.LUP.1 (a 30 um reach) on a clip, and it is not a sign-off result (``runs/drc_coverage.rst``).
 - The clip check's self-test (``make drc-full-self-test``) failed on the 1.2 inputs in run ``drc-self-test-15``: the check found the planted M3.W.1 marker and passed it, because one window report of the seed-45 draw holds an M3.W.1 marker that sign-off's violation list of that draw leaves out, and the check took every rule in a passing draw's reports as shown and passed. The check now passes a rule only where sign-off lists it as one that stock blocks break (commit ``b3f4fca``); on the same inputs the full check still passes and the self-test passes (``drc-clips-15b``, ``drc-self-test-15b``). Where that M3.W.1 marker of the seed-45 report lies against its window, and whether it is a real shape, was not traced.
-- The ECO hold test (``make eco-hold-test``, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database. In run ``eco-hold-test-15`` the ECO stage stopped with a Tcl domain error on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. Commit ``8bd3ead`` mends such pins with shift read; with it (``eco-hold-test-15b``) the stage placed 2,059 delay cells, left 3 pins for want of setup slack and routed clean, and the check failed on 19 endpoints that had no miss before the ECO and got no cell (worst -0.5 ps), moved by the route of the new nets. That is the failure of 1.0 (an untouched SRAM address pin moved from +0.5 to -0.1 ps) at a larger scale: the stage runs one round (``runs/eco_hold_test.rst``). In the release flow the ECO found no miss and never entered that branch.
+- The ECO hold test (``make eco-hold-test``, raised hold uncertainty on a copy of the routed database) fails on the 1.2 database. In run ``eco-hold-test-15`` the ECO stage stopped with a Tcl domain error on the first pin that misses hold in shift alone, whose hold gain timed in func is not a number. Commit ``8bd3ead`` mends such pins with shift read; with it (``eco-hold-test-15b``) the stage placed 2,059 delay cells, left 3 pins for want of setup slack and routed clean, and the check failed on 19 endpoints that had no miss before the ECO and got no cell (worst -0.5 ps), moved by the route of the new nets. That is the failure of 1.0 (an untouched SRAM address pin moved from +0.5 to -0.1 ps) at a larger scale: the stage runs one round (``runs/eco_hold_test.rst``). In the release flow the ECO found no miss and never entered that branch. ``clean-16`` ran the changed stage from a clean checkout of ``8bd3ead``.
 - Branch coverage reads 99.47% (187 of 188) against 99.49% (193 of 194) in 1.0, with the
   same one branch uncovered (the ``scan_mode`` side of ``rtl/reset_sync.sv`` line 19); the
-  six load-enable branches that 1.1 removed make the difference.
+  six load-enable branches that 1.1 removed make the difference. Lines stay at 100%.
 - The 1.2 table units are proved equal to those of 1.0 with ``scan_en`` low only. With
   ``scan_en`` high every entry gate of 1.1 and 1.2 is open, so every entry takes the write
-  data at every edge, which ``tests/table_compare/run.sh --test-enable`` shows against 1.0
-  and fails on; against 1.1 that run passes. In the netlist every flop then takes its scan
-  input.
-- The flow's design repair does not see nets held constant by ``scan_en`` alone; sign-off
-  checks their slew and found none over.
+  data at every edge, while 1.0 loads only the addressed entry. ``tests/table_compare/run.sh
+  --test-enable`` shows this against 1.0 and fails on it, and against 1.1 that run passes. In
+  the netlist ``scan_en`` also selects every flop's scan input, which the RTL does not model.
+  The proofs cut the unchanged multipliers, whose inputs they hold equal.
+- The flow's design repair sees nets held constant by ``scan_mode`` since 1.2, but not those
+  held by ``scan_en`` alone, whose tree is built before global route. Sign-off checks their
+  slew and found none over in ``clean-15``.
 - Power and IR drop are estimates on the typical-only SRAM views, and IR drop is static with
   the supply taken as ideal at the block's M9 pins.
 - The equivalence and RTL compares hold ``scan_en`` and ``scan_mode`` at 0, and one of 22,612
@@ -141,6 +164,75 @@ Known limits
   ``rst_n`` rises.
 - The planted faults name present registers and chains.
 - The timing-model check compares the ``func`` mode only and leaves out the resets. Its worst
-  difference, 4.9 ps, lies 0.1 ps inside the limit.
-- The shift-mode timing reports of OpenSTA reach only the registers outside clock gates;
-  sign-off times every register in shift.
+  difference (4.9 ps, hold at ``cin_data[58]``) lies 0.1 ps inside the limit.
+- The shift-mode timing reports of OpenSTA reach only the registers outside clock gates, so
+  OpenSTA does not time the clock-gating checks of the table and entry gates in shift.
+  Sign-off times every register in shift.
+
+Building
+--------
+
+``build/`` must be a link to a folder outside the checkout (for example under /var/cache), and
+every output goes there. ``NUM_CORES`` (12 by default) sets the threads of every flow stage,
+and the databases repeat byte for byte at the same count. ``FLOW_VARIANT`` is ``closure``.
+Python 3 with the klayout module (``$PYTHON_EXE``) serves ``scripts/drc_coverage.py`` and
+``make drc-full``.
+
+========================================================  ==========================================================
+Target                                                    What it does
+========================================================  ==========================================================
+``make synth``                                            Yosys (slang front end) synthesis at SS and the scan flop
+                                                          swap
+``make synth-units``                                      a hierarchical synthesis beside the flat one, with the
+                                                          cells of each unit
+``make floorplan``                                        outline, macros, pins, taps and the power grid
+``make place``                                            placement with chain stitching and port buffers, reports,
+                                                          picture, floorplan check
+``make cts``, ``make grt``, ``make route``, ``make gds``  clock tree with the chains stitched again by leaf, repair,
+                                                          global route with hold repair by class, detailed route
+                                                          with the hold pass, GDS
+``make eco``                                              the ECO stage on the routed database (leakage recovery,
+                                                          then the violations), with its GDS and its record
+                                                          ``7_eco_changes.txt``
+``make views``                                            every hand-off view in ``build/views`` (integration notes)
+``make model-check``                                      the timing models against the flat timing of the block
+``make bad-views``                                        the timing-model check on two bad views, which it must
+                                                          fail (after ``make model-check``)
+``make table-compare``                                    the table units in ``rtl/`` against those of 1.0 and 1.1,
+                                                          by SBY proof and by random simulation
+                                                          (``tests/table_compare``)
+``make hold-classes``                                     the hold cells of a build by endpoint class and by the
+                                                          stage and mode that added them
+``make hold-estimate``                                    global-route hold slack against the extracted slack of the
+                                                          final database, by class
+``make eco-hold-test``                                    the ECO stage's hold branch on a copy of the routed
+                                                          database with raised hold uncertainty (about 12 minutes)
+``make drc-full``                                         the flow's DRC deck on flattened clips of the windows that
+                                                          sign-off's draws in ``build/signoff`` did not reach
+``make drc-full-self-test``                               the same check on one clip with a planted M3 width fault,
+                                                          which it must fail
+``make clock-power``                                      sign-off's clock-network power split into tree, table
+                                                          gates, branch buffers, entry gates and table flops
+``make final-image``, ``make routed-image``               pictures of the final database (units) and of its layout
+                                                          (M3 to M7)
+``make signoff``                                          everything to GDS and the views, then the sign-off command
+                                                          (with ``--record``) and the project's own checks
+``make scan-shift``, ``make clock-check``                 the project's scan shift simulation and clock check
+``make function``, ``make unit``, ``make early``          parts of ``make ci``
+========================================================  ==========================================================
+
+``make signoff`` takes about 70 to 130 minutes on a machine with 15 cores and 48 GiB. The
+times of its runs are in the notes of the run table (``runs/runs.rst``).
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``4b4d73c``, signed off by run ``clean-14``. It took the load
+multiplexers out of the three tables and gave each table entry its own clock gate (RTL change
+``7948323``). ``runs/release_1_1.rst`` sets its figures against 1.0.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``fb9afa0``, signed off by run ``clean-8``. Its RTL is the frozen RTL of
+``7942d3a``. The run is recorded in ``runs/signoff_clean.rst``.

@@ -229,3 +229,11 @@ netlists, views and ``runs/signoff.csv`` of ``clean-15`` byte for byte (the SPEF
 in their date line, the GDS in the time stamps of its cell records), and signs off 1.2. The
 DRC draws and clips and the ECO hold tests ran on the ``clean-15`` build.
 
+
+``make signoff`` from a clean checkout took 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
+in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A rerun of
+``make signoff`` from a fresh clone of ``f192400`` took 127 minutes. It is not in the table.
+
+The test command ``make ci``, run by ``.ci/run``, passed at commit ``f3216f9`` in a fresh
+clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 770 s. The commits
+from there to ``b723f92`` change only records.
