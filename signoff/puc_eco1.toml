@@ -33,3 +33,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the zero test of ECO 1 must keep its bit-63 term, or a header with bunch ID 0 and no flags
+# is lost; the zero run of the patched bench has such a header
+[[fault]]
+name = "zero_test_no_bit63"
+patch = "eco/faults/zero_test_no_bit63.patch"
+fails = "bench"
