@@ -103,6 +103,7 @@ ci: function function-eco1 unit xprop early table-compare
 function-eco1: eco1-src
 	signoff run signoff/puc_eco1.toml --only lock,design,bench --out build/signoff/function-eco1 -j $(SIGNOFF_JOBS)
 	python3 scripts/lock_note.py build/signoff/function-eco1/report.json
+	UNIT_BUILD=$(CURDIR)/build/unit_eco1 $(ECO1_SRC)/tb/unit/run.sh
 
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
@@ -199,6 +200,7 @@ signoff: views views-eco1 eco1-synth
 		|| { echo "FAIL lef: ECO 1's abstract differs from the base's"; status=1; }; \
 	SCAN_SHIFT_BUILD=build/scan_shift_eco1 scripts/scan_shift/run.sh $(RESULTS)/8_eco1.odb || status=1; \
 	XPROP_BUILD=build/verif/xprop_eco1 scripts/xprop/run.sh $(ECO1_SRC)/rtl || status=1; \
+	UNIT_BUILD=$(CURDIR)/build/unit_eco1 $(ECO1_SRC)/tb/unit/run.sh || status=1; \
 	CLOCK_ODB=$(RESULTS)/8_eco1.odb CLOCK_SPEF_SLOW=$(RESULTS)/8_eco1.spef CLOCK_SPEF_FAST=$(RESULTS)/8_eco1.spef \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(RESULTS)/8_eco1.odb FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \

@@ -40,3 +40,9 @@ max = 0
 name = "zero_test_no_bit63"
 patch = "eco/faults/zero_test_no_bit63.patch"
 fails = "bench"
+
+[[fault]]
+name = "zero_test_no_bit63_unit"
+patch = "eco/faults/zero_test_no_bit63.patch"
+command = "build/eco1/src/tb/unit/run.sh"
+says = "FAIL correction_tb"
