@@ -28,15 +28,13 @@ set summary [open $stem.timing w]
 foreach mode {func shift} {
   read_mode $mode
   foreach {delay kind} {min hold max setup} {
-    set worst ""
     foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
       puts $misses [format "%-5s %-5s %8.1f ps  %s" $kind $mode [expr {[$path_end slack] * 1e12}] \
                       [get_full_name [$path_end pin]]]
     }
-    set path [lindex [find_timing_paths -path_delay $delay] 0]
-    puts $summary [format "%-5s %-5s worst %8.1f ps  %s" $kind $mode [expr {[$path slack] * 1e12}] \
-                     [get_full_name [$path pin]]]
+    # path ends are read before the worst slack, whose search frees them
+    puts $summary [format "%-5s %-5s worst %8.1f ps" $kind $mode [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
   }
 }
 
