@@ -85,6 +85,8 @@ if {![string is double -strict $setting_aspect] || ![within [expr {1.0 / $settin
 }
 
 # starting utilization: the synthesized netlist, scan flops and macros, over the core
+# The spare groups are placed after global placement and are not in the synthesized netlist,
+# so their area is taken from the checked database.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $synth_odb
 set synth_area 0.0
@@ -92,11 +94,21 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
+source flow/spares.tcl
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[spare_is_spare $inst]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * ($synth_area + $spare_area) / ($core_width * $core_height)}]
 if {[within $utilization 52.0 2.0]} {
-  pass [format "starting utilization %.1f%% (%.0f um2 of cells and macros)" $utilization $synth_area]
+  pass [format "starting utilization %.1f%% (%.0f um2 of cells and macros, %.0f um2 of them spares)" \
+          $utilization [expr {$synth_area + $spare_area}] $spare_area]
 } else {
-  fail [format "starting utilization %.1f%% is not 52%% within 2 points" $utilization]
+  fail [format "starting utilization %.1f%% is not 52%% within 2 points (%.0f um2 of spares included)" \
+          $utilization $spare_area]
 }
 if {[dict get $settings CORE_UTILIZATION] ne "52"} {
   fail "CORE_UTILIZATION is '[dict get $settings CORE_UTILIZATION]', not 52"
@@ -437,6 +449,7 @@ foreach inst [$block getInsts] {
   }
 }
 set synchronizers [scan_synchronizer_stages $block]
+set chained_spares {}
 set chains 0
 set chained 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -457,6 +470,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     incr length
     dict incr scan_flops [$object getName]
+    if {[spare_is_spare $object]} {
+      lappend chained_spares [$object getName]
+    }
     if {[dict exists $synchronizers [$object getName]]} {
       fail "chain $chain passes through synchronizer stage [$object getName]"
     }
@@ -495,6 +511,302 @@ if {$chains == 16} {
   pass "16 scan chains, 15 on clk and 1 on cfg_clk, $chained of [dict size $scan_flops] scan flops"
 } else {
   fail "$chains of 16 scan chains are complete"
+}
+
+# spare groups
+# A spare whose output is on a net counts as used, since a metal-only change connects some of
+# them. Used spares are counted and listed but not failed, and the tie rules apply to the free
+# ones. A used spare still fails with a floating input, or with every input on its tie-low.
+set groups {}
+set strays {}
+set placed_cells 0
+set spare_cells 0
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr placed_cells
+  if {[spare_is_spare $inst]} {
+    incr spare_cells
+    if {[regexp {^spare_g(\d+)_(\w+)$} [$inst getName] -> number kind]} {
+      dict set groups [scan $number %d] $kind $inst
+    } else {
+      lappend strays [$inst getName]
+    }
+  } elseif {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend logic_cells [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+# count and share
+set numbers [lsort -integer [dict keys $groups]]
+set spare_share [expr {100.0 * $spare_cells / max($placed_cells, 1)}]
+if {[llength $numbers] == 0} {
+  fail "no spare groups (spare_g<NN>_<kind>) in the database"
+} elseif {$spare_share < 1.0 || $spare_share > 2.0} {
+  fail [format "spare share %.2f%% (%d cells in %d groups of %d placed cells) is not within 1%% to 2%%" \
+          $spare_share $spare_cells [llength $numbers] $placed_cells]
+} else {
+  pass [format "%d spare groups, %d spare cells, %.2f%% of %d placed cells (taps, fillers and decaps not counted)" \
+          [llength $numbers] $spare_cells $spare_share $placed_cells]
+}
+set gaps {}
+for {set number 0} {[llength $numbers] && $number <= [lindex $numbers end]} {incr number} {
+  if {$number ni $numbers} {
+    lappend gaps [format %02d $number]
+  }
+}
+if {[llength $gaps]} {
+  fail "spare groups numbered 00 to [format %02d [lindex $numbers end]] lack group [join $gaps {, }]"
+}
+if {[llength $strays]} {
+  fail "[llength $strays] spare cells outside the spare_g<NN>_<kind> naming, first [lindex $strays 0]"
+}
+
+# mix
+set mix_faults 0
+dict for {number members} $groups {
+  set name [format spare_g%02d $number]
+  set faults {}
+  dict for {kind master} $::spare_mix {
+    if {![dict exists $members $kind]} {
+      lappend faults "no $kind"
+    } elseif {[[[dict get $members $kind] getMaster] getName] ne $master} {
+      lappend faults "$kind is [[[dict get $members $kind] getMaster] getName], not $master"
+    }
+  }
+  foreach kind [dict keys $members] {
+    if {![dict exists $::spare_mix $kind]} {
+      lappend faults "$kind is not in the mix"
+    }
+  }
+  if {[llength $faults]} {
+    fail "$name: [join $faults {, }]"
+    incr mix_faults
+  }
+}
+if {[llength $numbers] && $mix_faults == 0} {
+  pass "every spare group holds the [dict size $::spare_mix] kinds and masters of the flow's mix"
+}
+
+# reach
+proc farthest_from_groups {cells centres} {
+  set worst -1.0
+  set worst_cell ""
+  set worst_group ""
+  foreach cell $cells {
+    lassign $cell name x y
+    set nearest 1e30
+    set group ""
+    foreach {number cx cy} $centres {
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set group $number
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+      set worst_group $group
+    }
+  }
+  list $worst $worst_cell $worst_group
+}
+
+set centres {}
+dict for {number members} $groups {
+  set xs 0
+  set ys 0
+  foreach inst [dict values $members] {
+    set box [$inst getBBox]
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend centres $number [expr {$xs / double([dict size $members])}] [expr {$ys / double([dict size $members])}]
+}
+set dense_cells {}
+foreach cell $logic_cells {
+  foreach unit $::spare_dense_units {
+    if {[string match ${unit}.* [lindex $cell 0]] || [string match ${unit}/* [lindex $cell 0]]} {
+      lappend dense_cells $cell
+      break
+    }
+  }
+}
+set dense_limit [expr {20.0 / sqrt(2.0)}]
+foreach {label cells limit} [list "spare reach" $logic_cells 20.0 "dense-unit spare reach" $dense_cells $dense_limit] {
+  if {[llength $centres] == 0 || [llength $cells] == 0} {
+    fail "$label: [llength $cells] logic cells and [expr {[llength $centres] / 3}] spare groups to measure"
+    continue
+  }
+  lassign [farthest_from_groups $cells $centres] worst cell group
+  set line [format "%s %.2f um from %s to group %02d over %d cells" $label [microns $worst] $cell $group [llength $cells]]
+  if {[microns $worst] <= $limit} {
+    pass [format "%s, at most %.2f" $line $limit]
+  } else {
+    fail [format "%s is over %.2f um" $line $limit]
+  }
+}
+
+# blockages and macros
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [expr {[$blockage isSoft] ? "a soft blockage" : "a blockage"}] \
+                      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend keepouts [list "macro [$macro getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set keepout_faults 0
+set status_faults 0
+dict for {number members} $groups {
+  foreach inst [dict values $members] {
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout what lx ly ux uy
+      if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+        if {[incr keepout_faults] <= 5} {
+          fail [format "spare %s overlaps %s at %.2f %.2f" [$inst getName] $what [microns $lx] [microns $ly]]
+        }
+      }
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      if {[incr status_faults] <= 5} {
+        fail "spare [$inst getName] is [$inst getPlacementStatus], not FIRM"
+      }
+    }
+  }
+}
+if {$keepout_faults > 5 || $status_faults > 5} {
+  fail "$keepout_faults spare overlaps with a blockage or macro, $status_faults spares not fixed"
+}
+if {$spare_cells && $keepout_faults == 0 && $status_faults == 0} {
+  pass "no spare cell over any of [llength [$block getBlockages]] blockages or [llength $macros] macros, every one FIRM"
+}
+
+# ties and outputs
+set free 0
+set used {}
+set tie_faults 0
+set tie_free_faults 0
+set low_faults 0
+set tiehi_open 0
+set spare_flops 0
+set flop_faults 0
+dict for {number members} $groups {
+  set low_name [format spare_g%02d_low $number]
+  set low NULL
+  if {[dict exists $members tielo]} {
+    set tielo [dict get $members tielo]
+    set low [[$tielo findITerm L] getNet]
+  }
+  if {$low eq "NULL" || [$low getName] ne $low_name} {
+    fail "spare_g[format %02d $number]: the tielo does not drive $low_name"
+    incr low_faults
+  } else {
+    set drivers [lmap iterm [$low getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || [llength [$low getBTerms]] || [lindex $drivers 0] ne $tielo} {
+      fail "$low_name is driven by [llength $drivers] cells and [llength [$low getBTerms]] ports, not its own tielo alone"
+      incr low_faults
+    }
+    if {[$low getSigType] eq "CLOCK"} {
+      fail "$low_name has sig type CLOCK"
+      incr low_faults
+    }
+  }
+  dict for {kind inst} $members {
+    if {$kind eq "tielo"} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set floating [lmap iterm $inputs {expr {[$iterm getNet] eq "NULL" ? [[$iterm getMTerm] getName] : [continue]}}]
+    set tied [lmap iterm $inputs {expr {[$iterm getNet] eq $low && $low ne "NULL" ? 1 : [continue]}}]
+    if {[llength $outputs]} {
+      lappend used [$inst getName]
+      if {[llength $floating]} {
+        fail "used spare [$inst getName]: input [join $floating {, }] on no net"
+        incr tie_faults
+      } elseif {[llength $inputs] && [llength $tied] == [llength $inputs]} {
+        fail "used spare [$inst getName] has every input on $low_name, so it drives a constant"
+        incr tie_faults
+      }
+    } else {
+      incr free
+      if {$kind eq "tiehi"} {
+        incr tiehi_open
+      }
+      if {[llength $tied] != [llength $inputs]} {
+        foreach iterm $inputs {
+          if {[$iterm getNet] eq $low && $low ne "NULL"} {
+            continue
+          }
+          set where [expr {[$iterm getNet] eq "NULL" ? "on no net" : "on [[$iterm getNet] getName]"}]
+          if {[incr tie_free_faults] <= 5} {
+            fail "free spare [$inst getName]: input [[$iterm getMTerm] getName] $where, not $low_name"
+          }
+        }
+      }
+    }
+    if {$kind eq "flop"} {
+      incr spare_flops
+      set clock [[$inst findITerm CLK] getNet]
+      if {[llength $outputs] == 0 && ($clock eq "NULL" || $clock ne $low || [$clock getSigType] eq "CLOCK")} {
+        set where [expr {$clock eq "NULL" ? "no net" : "[$clock getName] ([$clock getSigType])"}]
+        fail "spare flop [$inst getName] has CLK on $where, not on its tie-low"
+        incr flop_faults
+      }
+    }
+  }
+}
+if {$tie_free_faults} {
+  fail "free spare inputs off their group's tie-low: $tie_free_faults"
+}
+if {$free && $tie_free_faults == 0 && $tie_faults == 0} {
+  set note [expr {[llength $used] ? ", first [join [lrange $used 0 4] {, }]" : ""}]
+  pass "$free free spares with every input on their group's tie-low and every output open, [llength $used] used$note"
+}
+if {[llength $numbers] && $low_faults == 0} {
+  pass "every tie-low net is driven by its own group's tielo alone and is no clock net, $tiehi_open of [llength $numbers] tiehi outputs open"
+}
+
+# spare flops off the chains and clocks
+if {[llength $chained_spares]} {
+  fail "spare flops on a scan chain: [join [lrange $chained_spares 0 4] {, }]"
+  incr flop_faults
+}
+if {$spare_flops && $flop_faults == 0} {
+  pass "none of the $spare_flops spare flops on a scan chain or a clock net"
+}
+
+# dont_touch
+set touch_faults 0
+set gates 0
+dict for {number members} $groups {
+  dict for {kind inst} $members {
+    set want [expr {$kind ne "flop"}]
+    if {$want} {
+      incr gates
+    }
+    if {[$inst isDoNotTouch] != $want} {
+      if {[incr touch_faults] <= 5} {
+        fail "spare [$inst getName] has dont_touch [expr {$want ? "unset" : "set"}]"
+      }
+    }
+  }
+}
+if {$touch_faults > 5} {
+  fail "$touch_faults spares with dont_touch wrong"
+}
+if {$spare_cells && $touch_faults == 0} {
+  pass "dont_touch on all $gates spare gates and ties and on none of the $spare_flops spare flops"
 }
 
 if {$failures > 0} {

@@ -42,6 +42,20 @@ command = "env PLACED_ODB=build/flow/results/asap7/puc/closure/7_eco.odb FLOW_VA
 says = "FAIL: SLVT share"
 
 [[fault]]
+name = "spare_group_removed"
+build = "openroad -no_init -exit tests/faults/spare_group_removed.tcl"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb", "build/flow/results/asap7/puc/closure/1_synth.odb"]
+command = "env PLACED_ODB=build/flow/results/asap7/puc/closure/7_eco.odb FLOW_VARIANT=closure openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: spare reach"
+
+[[fault]]
+name = "spare_input_floating"
+build = "openroad -no_init -exit tests/faults/spare_input_floating.tcl"
+needs = ["build/flow/results/asap7/puc/closure/7_eco.odb", "build/flow/results/asap7/puc/closure/1_synth.odb"]
+command = "env PLACED_ODB=build/flow/results/asap7/puc/closure/7_eco.odb FLOW_VARIANT=closure openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: free spare inputs off their group's tie-low"
+
+[[fault]]
 name = "cout_valid_reset"
 patch = "tests/faults/cout_valid_reset.patch"
 command = "scripts/xprop/run.sh"
