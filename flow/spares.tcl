@@ -219,9 +219,20 @@ proc spare_place_group {block rows index first start} {
   }
 
   # every input on the group's tie-low, every output open
+  # The supply pins are connected here as well, because global_connect skips a dont_touch
+  # cell (ODB-0383) and would leave the gates and ties of every group unpowered.
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
+  if {$power eq "NULL" || $ground eq "NULL"} {
+    utl::error FLW 975 "no VDD or VSS net for the spare groups"
+  }
   [[dict get $insts tielo] findITerm L] connect $low
   dict for {kind inst} $insts {
     foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER {$iterm connect $power}
+        GROUND {$iterm connect $ground}
+      }
       if {[$iterm isInputSignal]} {
         $iterm connect $low
       }
