@@ -638,6 +638,8 @@ foreach cell $logic_cells {
     }
   }
 }
+# The dense units are held to 20/sqrt(2) um as well, because the loss of one of their groups
+# can leave every cell within the 20 um of the whole core.
 set dense_limit [expr {20.0 / sqrt(2.0)}]
 foreach {label cells limit} [list "spare reach" $logic_cells 20.0 "dense-unit spare reach" $dense_cells $dense_limit] {
   if {[llength $centres] == 0 || [llength $cells] == 0} {
