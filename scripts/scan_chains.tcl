@@ -170,9 +170,12 @@ foreach scan_in $scan_inputs {
     length [llength $flops] inverted [expr {$inversions % 2}] flops $flops]
 }
 
-# every scan flop on exactly one chain
+# every scan flop on exactly one chain, except the spare flops, which are on none
 set unchained {}
 foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    continue
+  }
   if {[is_scan_flop [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
     lappend unchained [$inst getName]
   }
