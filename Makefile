@@ -322,3 +322,10 @@ ECO1_VIEWS = build/views_eco1
 views-eco1: $(RESULTS)/8_eco1.odb
 	$(MAKE) --no-print-directory views VIEW_STEM=8_eco1 VIEWS_DIR=$(ECO1_VIEWS)
 
+# ECO 1's layout: units, spares free and used, and the wires of the nets it routed again
+.PHONY: eco1-image
+eco1-image:
+	IMAGE_ODB=$(RESULTS)/8_eco1.odb IMAGE_BOXES=$(REPORTS)/8_eco1_units.txt openroad -no_init -exit flow/image.tcl
+	python3 eco/eco1_wires.py $(REPORTS)/8_eco1_units.txt $(RESULTS)/8_eco1.def $(RESULTS)/8_eco1_changes.txt
+	klayout -zz -rd boxes_file=$(REPORTS)/8_eco1_units.txt -rd png_file=runs/puc_eco1.png -r flow/image.py
+

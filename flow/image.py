@@ -5,6 +5,7 @@ colors = {
     "u_acc": 0xff4040, "u_ingest": 0xffa040, "u_readout": 0xffff40, "u_ring_sort": 0x40ff40,
     "u_density": 0x40ffff, "u_correction": 0x4080ff, "u_cluster_buffer": 0xc040ff,
     "u_register_port": 0xff40c0, "u_event_control": 0xffffff, "u_status_counters": 0xa0a060,
+    "spare": 0x40ff40, "spare_used": 0xff40ff, "eco_wire": 0xff2020,
 }
 
 layout = pya.Layout()
@@ -31,7 +32,8 @@ view.set_config("text-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-order = ["blockage", "other", "macro"] + [name for name in colors if name.startswith("u_")] + ["die"]
+order = ["blockage", "other", "macro"] + [name for name in colors if name.startswith("u_")] + \
+    ["spare", "spare_used", "eco_wire", "die"]
 for name in sorted(layers, key=lambda key: order.index(key) if key in order else 1):
     node = pya.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[name]).layer}/0@1"

@@ -15,6 +15,13 @@ foreach inst [$block getInsts] {
     set unit macro
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
+  } elseif {[string match spare_g* [$inst getName]]} {
+    set unit spare
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set unit spare_used
+      }
+    }
   } elseif {[regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
   } else {
     set unit other

@@ -88,11 +88,21 @@ proc summary {label arrivals} {
   return [list $low $high]
 }
 
-# every register and macro clock pin except those of cfg_clk, at the late arrival of the
-# rising edge; a pin that no clock reaches stays in the set and fails
+# every register and macro clock pin except those of cfg_clk and of the free spare flops, at
+# the late arrival of the rising edge; a pin that no clock reaches stays in the set and fails.
+# A free spare flop has its clock pin on its group's tie-low, and leaves the set only then.
 set configuration_pins [all_registers -clock cfg_clk -clock_pins]
 set clock_pins {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+  set inst [[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && [string match spare_g*_flop [$inst getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match spare_g*_low [$net getName]]} {
+      incr spare_flops
+      continue
+    }
+  }
   if {$pin ni $configuration_pins} {
     lappend clock_pins $pin
   }
@@ -134,6 +144,7 @@ foreach pin $clock_pins {
 }
 
 puts "clock_check $corner: $odb_file, $parasitics"
+puts "  spare flops with the clock pin on their tie-low, not counted: $spare_flops"
 set failed 0
 
 # a SPEF from another database leaves nets partly annotated, and the tree would then be timed

@@ -34,6 +34,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# ECO 1 touches 29 nets: the 17 data nets and the valid net it taps, its 7 new nets and the
+# tie-low nets of the 4 groups it takes cells from; the detailed router also rips up and
+# routes again neighbours of those nets (54 in run eco1-a), so the bound is four times the
+# touched nets, which leaves room for the nets of spare buffers that a hold round adds
+[[goal]]
+figure = "nets_rerouted"
+max = 116
+
 # the zero test of ECO 1 must keep its bit-63 term, or a header with bunch ID 0 and no flags
 # is lost; the zero run of the patched bench has such a header
 [[fault]]
