@@ -719,6 +719,10 @@ hold delay cells and buffers           at most half of release 1.0's 7,476, from
 setup and hold margins                 at least +20 ps of setup at SS in ``func`` and +5 ps of hold at
                                        FF in both modes, the hold also before the ECO stage, from 1.1
 power at SS, workload                  below release 1.0's 29.4 mW, from release 1.1
+spare cells                            1% to 2% of placed cells, every logic cell within about 20 um
+                                       of a group, from release 1.3
+metal-only change (ECO 1)              no cell added, removed, moved or resized, pins, outline and
+                                       clock tree unchanged, the abstract equal to the base's
 =====================================  ===============================================================
 
 The sign-off configuration includes the locked limits of this specification: the clocks and
@@ -754,6 +758,9 @@ Release  Commit       Change and reason
 1.2      ``c5b620c``  each table's gate of 1.0 restored above its entry gates, enabled by
                       the table's write, so the entry gates are clocked only in write
                       cycles
+1.3      none         base: RTL of 1.2, with spare groups added in the layout
+1.3      ECO 1        ``eco/eco1_rtl.patch``: ``cout_valid`` is low for a cluster flit whose
+                      corrected energy is zero, as a metal-only change on the base
 =======  ===========  ====================================================================
 
 The reason for the 1.1 change is in two reports of release 1.0. The size report of
@@ -762,6 +769,15 @@ most of them load multiplexers on the 2,944 table bits, and the power report of 
 ``clean-8`` gave 29.4 mW at SS with the whole density table clocked at each of the 128
 writes of an event, though one entry changes. The 1.0 and 1.1 table units are compared in
 ``tests/table_compare`` by proof and by simulation.
+
+ECO 1 is kept as a patch in ``eco/`` with its model, testbench and case changes, so that
+``rtl/`` still builds the base. Its reason is the output link: a cluster whose corrected
+energy is zero carries no energy for the trigger, yet takes a cycle of the link and of the
+sink's input, so it is dropped at the source. The test is
+made after the output register, on the registered flit, so that the counters, the cluster
+buffer timing and the latency stay as they are and the change fits in seven spare gates.
+Only cluster flits are tested, because a header with bunch ID 0 and no flags also has
+[15:0] at zero.
 
 The reason for the 1.2 change is the power record of release 1.1. With one gate level, the
 224 entry gates put their 2.2 fF clock pins on the free-running clock, about 0.49 pF
