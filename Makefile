@@ -121,7 +121,7 @@ VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_STEM=$(VIEW_
 VIEW_OPENROAD = openroad -no_init -threads $(VIEW_THREADS) -exit
 VIEW_FILES = $(foreach corner,slow fast,$(VIEWS_DIR)/puc_$(corner).lib \
                $(foreach mode,func shift,$(VIEWS_DIR)/puc_$(mode)_$(corner).sdc $(VIEWS_DIR)/puc_$(mode)_$(corner)_timing.rpt)) \
-             $(VIEWS_DIR)/puc_scan_chains.json $(VIEWS_DIR)/puc.lef
+             $(VIEWS_DIR)/puc_scan_chains.json
 
 views: $(VIEW_RESULTS)/$(VIEW_STEM).odb
 	$(if $(filter build/%,$(VIEWS_DIR)),,$(error VIEWS_DIR must lie under build/))
@@ -146,9 +146,6 @@ $(VIEWS_DIR)/puc_%_timing.rpt: $(VIEWS_DIR)/puc_%.sdc
 
 $(VIEWS_DIR)/puc_scan_chains.json:
 	$(VIEW_ENV) $(VIEW_OPENROAD) scripts/scan_chains.tcl
-
-$(VIEWS_DIR)/puc.lef:
-	$(VIEW_ENV) $(VIEW_OPENROAD) flow/abstract.tcl
 
 # timing models in a small context against the flat timing of the same database
 .PHONY: model-check
