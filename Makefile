@@ -326,3 +326,9 @@ eco1-image:
 	python3 eco/eco1_wires.py $(REPORTS)/8_eco1_units.txt $(RESULTS)/8_eco1.def $(RESULTS)/8_eco1_changes.txt
 	klayout -zz -rd boxes_file=$(REPORTS)/8_eco1_units.txt -rd png_file=runs/puc_eco1.png -r flow/image.py
 
+# the locked bench on the ECO 1 netlist and the patched bench on the base netlist, which must
+# fail exactly in the runs that the change shows in (about 30 minutes; not part of make signoff)
+.PHONY: eco1-cross
+eco1-cross: eco1-src
+	tests/eco1_cross/run.sh $(RESULTS)
+
