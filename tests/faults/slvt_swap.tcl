@@ -17,7 +17,9 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || ![regsub {_L$} $name _SL twin_name]} {
+  # the spare gates and ties are dont_touch, and odb refuses to swap them
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]
+      || ![regsub {_L$} $name _SL twin_name]} {
     continue
   }
   set twin [[ord::get_db] findMaster $twin_name]
