@@ -200,3 +200,46 @@ at -0.0 to -0.2 ps. This is the failure of 1.0 again, at the scale of 2,059 new 
 endpoints by up to about 0.5 ps, and the stage runs one round. The test stays in as a
 failing test, and this limit of the stage stays listed. With the real 8 ps hold uncertainty
 the release database has no hold miss, and its ECO stage adds no cell.
+
+eco-hold-test-17: the stage in rounds
+-------------------------------------
+
+From release 1.3 the stage runs in rounds (``flow/eco_rounds.sh``). Each round is timed on
+its own extracted wires in a session of its own (``flow/eco_left.tcl``), and a hold miss
+that it leaves goes to another round, unless an earlier round gave that pin up for want of
+setup slack, up to three rounds. A later round starts from the database and SPEF of the
+round before, skips the leakage recovery and mends only what it finds. The test runs the
+stage through ``flow/eco_rounds.sh`` and accounts for every pin that any round lists.
+
+Run ``eco-hold-test-17`` drove the stage of commit ``8f6a2b5`` on the routed database of the
+1.3 base (run ``v13b``, the database that ``clean-17`` rebuilt), with 8 threads. The raised
+constraints gave 2,128 func and 393 shift misses (worst -9.2 ps and -7.9 ps at FF)::
+
+    eco round 0 on .../6_final.odb with its SPEF, both corners
+    2028 new cells
+    4056 nets routed again, every other wire kept
+    eco: round 0 leaves 15 hold misses, 15 not yet given up
+    eco round 1 on .../7_eco.odb with its SPEF, both corners
+    15 new cells
+    30 nets routed again, every other wire kept
+    eco: round 1 leaves 0 hold misses, 0 not yet given up
+    eco-hold-test: 2 rounds; record lists 2043 hold endpoints, 2043 delay cells and 0 left for want of setup slack
+
+Round 0 left 15 endpoints that had no miss before it and got no cell, at -0.8 ps to -0.0 ps
+(``u_readout.history_q[471]`` D the worst, and 11 scan inputs), the neighbours that its route
+moved, as in ``eco-hold-test-15b``. Round 1 put an ``HB2xp67`` ahead of each, which routed only
+its 30 nets, and its own route moved no endpoint under 0 ps. The router reported no
+violation, and the check passed::
+
+    check: func  hold  worst     0.0 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: func  setup worst    23.3 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst     0.0 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: shift setup worst   721.1 ps, 0 endpoints below 0, 0 of them left by the ECO
+    check: PASS
+    eco-hold-test: PASS
+
+The moved endpoints of 1.0 and 1.2 are therefore gone on this database because a second
+round mends them, not because the route no longer moves them. A second round moves far
+fewer wires (30 nets against 4,056), which is why it converged here. No pin was given up for
+want of setup slack in this run, so the given-up path of the rounds was not exercised by it.
+The worst hold after the stage is 0.0 ps, with no margin beyond the raised uncertainty.
