@@ -226,7 +226,7 @@ constraints gave 2,128 func and 393 shift misses (worst -9.2 ps and -7.9 ps at F
     eco-hold-test: 2 rounds; record lists 2043 hold endpoints, 2043 delay cells and 0 left for want of setup slack
 
 Round 0 left 15 endpoints that had no miss before it and got no cell, at -0.8 ps to -0.0 ps
-(``u_readout.history_q[471]`` D the worst, and 11 scan inputs), the neighbours that its route
+(``u_readout.history_q[471]`` D the worst, and 12 scan inputs), the neighbours that its route
 moved, as in ``eco-hold-test-15b``. Round 1 put an ``HB2xp67`` ahead of each, which routed only
 its 30 nets, and its own route moved no endpoint under 0 ps. The router reported no
 violation, and the check passed::
