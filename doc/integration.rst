@@ -6,17 +6,20 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification. This is release 1.2, and every
-figure here comes from its release run clean-15 (commit 8ff5240), unless another run is
-named. Release 1.1 (commit 4b4d73c, run clean-14) and release 1.0 (commit fb9afa0, run
-clean-8) had slightly larger outlines, and the release notes list what changed for the chip.
+document and the internal design in the specification. This is release 1.3, and every
+figure here comes from its release run clean-17 (commit 8f6a2b5), unless another run is
+named. Release 1.3 has a base and ECO 1, a metal-only change of the base, with the same
+outline, pins, power grid and clock tree. The chip takes ECO 1, whose ``cout_valid`` stays
+low for a cluster flit corrected to zero (interface document, section Corrected-cluster
+output), and its hand-off views. Releases 1.2 (commit 8bd3ead), 1.1 (commit 4b4d73c) and 1.0
+(commit fb9afa0) had other outlines, and the release notes list what changed for the chip.
 
 Outline and pins
 ================
 
-The die is 168.90 um by 113.94 um (19,244 um2), with the core of 164.81 um by 109.62 um
-(3:2) inside a 2 um margin. It follows from the netlist at 52% starting utilization, and is
-0.06 um narrower and 0.04 um lower than that of 1.1. The abstract ``puc.lef`` is the source for the exact pin
+The die is 169.67 um by 114.45 um (19,420 um2), with the core of 165.62 um by 110.16 um
+(3:2) inside a 2 um margin. It follows from the netlist and the spare cells at 52% starting
+utilization, and is 0.77 um wider and 0.51 um higher than that of 1.2. The abstract ``puc.lef`` is the source for the exact pin
 positions, layers and obstructions. The pins sit on the edges that face their neighbours
 in the slice's data flow.
 
@@ -35,8 +38,8 @@ southwest   ``clk``, 0.5 um from the west core edge             M5
 
 Every output, every data input and every scan input has a ``BUFx2`` of its own within 40 um
 of its pin, so the port's load and drive are those of that buffer. The names, edges and
-layers of the pins are those of 1.0 and 1.1; their positions along the edges moved by up to
-0.2 um from 1.1. ``clk`` enters the tree's port buffer at its pin,
+layers of the pins are those of 1.0 to 1.2. Their positions along the edges follow the new
+outline, so they come from the 1.3 ``puc.lef``, which is the same for the base and ECO 1. ``clk`` enters the tree's port buffer at its pin,
 ``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
 directly.
 Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
@@ -65,11 +68,11 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power. The block measured 2.17% (13.6 mV) in clean-15. That is the block's share only. The
+Liberty power. The block measured 2.32% (14.6 mV) in clean-17, base and ECO 1 alike. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
-typical only, and the power figure (28.82 mW at SS in the workload run) is a static
+typical only, and the power figure (28.79 mW at SS in the workload run) is a static
 estimate from the testbench's activity.
 
 Clock
@@ -83,13 +86,13 @@ flops, which pass a table gate and an entry gate, on a branch balanced with the 
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  214.8 to 260.4 ps  139.0 to 176.6 ps
-skew over those pins                45.6 ps            37.6 ps
+insertion delay, register and SRAM  212.2 to 257.7 ps  139.3 to 174.2 ps
+skew over those pins                45.5 ps            34.9 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 170.6 to 248.2 ps at SS and 113.2 to 170.4 ps
+models, which leave the driver to the chip, give 169.6 to 245.5 ps at SS and 113.2 to 168.0 ps
 at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
@@ -100,10 +103,12 @@ slice. The port budgets of the SDC count from the mean clock arrival at the regi
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
 
-Hold at FF keeps +7.6 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
-+24.5 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
-budgets); the worst setup path is from ``u_ring_sort.g_layer[2].layer_output[81]`` to
-``u_ring_sort.g_layer[5].layer_output[58]``, inside the block. These margins are what
+Hold at FF keeps +7.2 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
++24.9 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
+budgets), in the base and in ECO 1. The worst setup path is from
+``u_readout.ring_bins[111]`` to ``u_ring_sort.g_layer[2].layer_output[86]``, inside the block.
+In ECO 1 the ``cout_valid`` output keeps +77.6 ps of setup against its 445 ps budget, after
+the zero test's seven gates. These margins are what
 the chip may spend on interface paths, for example on a difference of clock arrival between
 a slice's ``clk`` pin and its neighbour's.
 
@@ -147,8 +152,11 @@ Mode       Constraints
 Hand-off views
 ==============
 
-``make views`` writes every view from the final database (``7_eco.odb``, the database that
-sign-off judges) into ``build/views``. The views are never committed. Every timing view is
+The hand-off views are ECO 1's. ``make views-eco1`` writes every view from ECO 1's final
+database (``8_eco1.odb``, the database that ``signoff/puc_eco1.toml`` judges) into
+``build/views_eco1``, and ``make views`` writes the base's from ``7_eco.odb`` into
+``build/views`` in the same way. ``make signoff`` builds both and checks that their abstracts
+are equal byte for byte. The views are never committed. Every timing view is
 written in an OpenROAD session of its own corner, because a view written with both corners
 loaded does not agree with the block (see the model check below) and can hide hold misses
 at the chip level. They are
@@ -158,10 +166,10 @@ counted into every arc.
 ==============================  ====================================================
 File                            Content
 ==============================  ====================================================
-``puc.gds``                     layout, streamed from ``7_eco``
+``puc.gds``                     layout, streamed from ``8_eco1`` (``7_eco`` for the base)
 ``puc.v``                       netlist, without filler, decap and tap cells
 ``puc.lef``                     abstract, pins and obstructions
-``puc.spef``                    extracted parasitics of ``7_eco``
+``puc.spef``                    extracted parasitics of the same database
 ``puc_slow.lib``                timing model at SS, read with ``read_liberty -max``
 ``puc_slow_min.lib``            early clock-to-output at SS, read with ``read_liberty -min``
 ``puc_fast.lib``,               the same at FF
@@ -187,6 +195,16 @@ model written with the port driving cells counted in (458 of 684 figures over at
 one written with both corners loaded (494 of 684 over at FF, clock-to-output off by up to
 204 ps), both from the ``clean-5`` database (``runs/views_reports.rst``).
 
+Spare cells and later changes
+=============================
+
+The base layers hold 47 spare groups of 17 cells (specification, section Spare cells), 1.81%
+of the placed cells, every logic cell within 18.55 um of a group. A later functional change
+can be made as ECO 1 was, in the metal and via layers only, and keeps the block's outline,
+pins, abstract and clock tree. Its timing views and its power then change and come with it.
+After ECO 1, 745 spare cells are free. The spare flops are on no scan chain, so the scan
+chain description and the chain lengths are unchanged by them.
+
 Known limits
 ============
 
@@ -196,5 +214,6 @@ Known limits
   register in shift.
 - The model check compares the ``func`` mode only, and leaves out the resets, which the block
   bounds by a maximum delay to their synchronizers while the model holds plain setup arcs.
-- DRC is judged on the windows that sign-off draws; the coverage of the draws that were run
-  is given in the README.
+- DRC is judged on the windows that sign-off draws. The coverage of the seeded draws of
+  release 1.2 is in ``runs/drc_coverage.rst``; for 1.3 only the default draw of each part was
+  run.

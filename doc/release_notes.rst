@@ -2,6 +2,125 @@
 Celestite-PUC releases
 ======================
 
+Release 1.3
+===========
+
+Release 1.3 of ``puc`` replaces release 1.2 (commit ``8bd3ead``, run ``clean-16``) and comes
+in two parts, each signed off by its own configuration. The base is the 1.2 design with 47
+spare groups of 17 cells in its base layers, and its function is that of 1.2. ECO 1 is a
+functional change made on the base's routed database in the metal and via layers alone: a
+cluster flit whose corrected energy is zero is not sent, and ``cout_valid`` stays low in its
+cycle. Every cell, its place, the pins, the outline and the clock tree are the base's. The
+hand-off views are ECO 1's (``build/views_eco1``).
+
+Both parts are signed off by run ``clean-17``, one ``make signoff`` in a clean checkout of
+commit ``8f6a2b5``. It rebuilt every stage from synthesis to the base's routed database, ran
+the ECO stage, ECO 1 (``make eco1``) and the views of both, and gave **SIGNOFF PASS** for
+``signoff/puc.toml`` and for ``signoff/puc_eco1.toml`` (each with ``--record``). Every
+project check of the target passed for both: scan shift, four-state reset run, unit
+testbench, clock check, floorplan check with the spare section and timing-model check, and
+for ECO 1 also the lock note (the locked limits included) and the comparison of the two
+abstracts. ``signoff run --release`` passed on both databases (runs ``release-17`` and
+``release-eco1-17``). ``runs/release_1_3.rst`` sets every figure against 1.2, and
+``runs/eco1.rst`` records ECO 1.
+
+Release 1.3 rebuilds from commit ``8f6a2b5``: ``make signoff`` builds the base and ECO 1.
+ECO 1's RTL, model, testbench and case changes are the patches in ``eco/``, which
+``make eco1-src`` applies to a copy in ``build/eco1/src``, so ``rtl/`` still holds the base's
+RTL.
+
+What changes for the chip
+-------------------------
+
+===============================  ===============================  ====================================================
+Item                             1.2                              1.3 (base and ECO 1)
+===============================  ===============================  ====================================================
+footprint                        168.90 x 113.94 um (19,244 um2)  169.67 x 114.45 um (19,420 um2), from the 1.3 ``puc.lef``
+pin names, edges and layers      as in the integration notes      unchanged
+pin positions along the edges    from the 1.2 ``puc.lef``         from the 1.3 ``puc.lef``, equal for base and ECO 1
+``cout_valid``                   high for every output flit       ECO 1: low for a cluster flit corrected to zero
+port budgets                     specification, Timing budgets    unchanged
+clock insertion at SS            214.8 to 260.4 ps                212.2 to 257.7 ps
+hold margin at FF                +7.6 ps                          +7.2 ps
+setup margin at SS               +24.5 ps                         +24.9 ps
+power at SS, workload            28.82 mW                         28.79 mW
+scan chain order                 in ``puc_scan_chains.json``      rebuilt, in the new ``puc_scan_chains.json``
+===============================  ===============================  ====================================================
+
+A sink that counted on one output flit for every stored cluster must allow for ECO 1's
+suppressed flits (interface document, section Corrected-cluster output).
+
+Changes
+-------
+
+- Spare groups (``flow/spares.tcl``) are placed after global placement by reach, 47 groups of
+  NAND2, NOR2, AND2, OR2, two inverters, two buffers, NAND4, NOR4, AOI22, OAI22, XOR2, AO22,
+  a scan flop and both ties, with every input on the group's tie-low and every output open.
+  The floorplan sizes the core for them (``flow/floorplan_size.tcl``). The chain stitching,
+  the clock stage's check, the hold classes, the leakage recovery, the clock check and the
+  scan trace leave the spare flops out by name. The floorplan check has a spare section.
+- ECO 1 (``eco/``): the RTL, bench, unit bench and model patches, ``eco/eco1.sh`` with its
+  rounds, ``make eco1``, ``make eco1-src``, ``make eco1-synth``, ``make views-eco1``,
+  ``make eco1-image`` and ``make eco1-cross``.
+- ``signoff/puc_block.toml`` holds the modes, macros, ports and crossings that both
+  configurations include beside the locked limits.
+- The base's ECO stage runs in rounds (``flow/eco_rounds.sh``), so a hold miss that its own
+  route makes goes to another round.
+- ``make ci`` runs ECO 1's lock, design, bench and unit bench on the patched copy
+  (``make function-eco1``), with ``scripts/lock_note.py``.
+- The README is cut to under 8,000 characters, and the run narrative moves here and to
+  ``runs/runs.rst``.
+
+Figures
+-------
+
+=================================  =====================================  =====================================  ==================
+Figure                             base                                   ECO 1                                  Target
+=================================  =====================================  =====================================  ==================
+power at SS, workload              28.79 mW, spares 0.007 mW, estimate    28.79 mW, estimate                     below 29.41 mW
+setup at SS, func                  +24.9 ps                               +24.9 ps                               at least +20 ps
+hold at FF, func and shift         +7.2 ps; +7.2 ps before the ECO stage  +7.2 ps                                at least +5 ps
+clock insertion delay at SS        212.2 to 257.7 ps                      unchanged                              at most 350 ps
+clock skew at SS                   45.5 ps                                unchanged                              at most 64.6 ps
+clock-network slew at SS           73.2 ps                                73.2 ps                                at most 100 ps
+clock slew at TT (sign-off)        50.9 ps                                50.9 ps                                at most 60 ps
+clock-gating checks, both levels   table gates +161.9 ps setup (SS),      the same, entry gates +90.8 ps setup   met
+                                   +125.2 ps hold (FF); entry gates
+                                   +90.7 ps setup, +98.0 ps hold
+placed cells                       44,106, of them 799 spares             the base's                             at most 51,000
+spare cells                        1.81% of placed cells, reach 18.55 um  7 used, 745 free                       1% to 2%, 20 um
+die                                169.67 x 114.45 um (19,420 um2)        the base's                             at most 20,250 um2
+SLVT share                         4.0%                                   4.0%                                   at most 28%
+static IR drop                     2.32% (14.6 mV), estimate              2.32%, estimate                        at most 3%
+timing models against flat timing  3.7 ps worst difference                3.7 ps                                 at most 5 ps
+cells added, removed, moved,       none                                   0 each                                 0
+resized
+=================================  =====================================  =====================================  ==================
+
+All figures are from run ``clean-17``, the pre-ECO timing from ``pre-eco-17``.
+
+Known limits
+------------
+
+- DRC of both parts is judged on sign-off's default draw of windows only. The seeded draws
+  and the clip check of 1.2 were not run again on the 1.3 layouts, so the coverage of
+  ``runs/drc_coverage.rst`` is that of the 1.2 layout.
+- The M3.W.1 marker of the 1.2 seed-45 draw is traced (``runs/drc_marker_seed45.rst``): a
+  router patch that a window holds without the via pad it abuts, 18 nm wide and clean in the
+  full GDS. Why sign-off's violation list leaves it out was not examined.
+- The ECO hold test passes on the 1.3 base with two rounds (``eco-hold-test-17``,
+  ``runs/eco_hold_test.rst``). The moved endpoints are mended by the second round, not
+  avoided, and the worst hold after it is 0.0 ps under the raised uncertainty. No pin was
+  given up for want of setup slack in that run.
+- ECO 1's timing repair may use only spares and wiring. Its rounds put a spare buffer ahead
+  of a hold miss, and have no mend for a setup miss, which fails the stage. Neither was
+  needed in ``clean-17``.
+- The spare reach of 18.55 um is set by a clock buffer added after the groups were placed,
+  1.45 um inside the floorplan check's 20 um.
+- The crossed benches run at gate level by ``make eco1-cross``, outside ``make signoff``.
+- The limits of 1.2 below still hold for both parts, except the model check's margin, whose
+  worst difference is now 3.7 ps.
+
 Release 1.2
 ===========
 
