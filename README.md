@@ -9,103 +9,97 @@ SRAMs and two single-port cluster SRAMs, taken from RTL to a signed-off GDS.
 
 ## Releases
 
-Release 1.2 is signed off by run `clean-16`, one `make signoff` from a clean checkout of
-commit `8bd3ead`, which gave **SIGNOFF PASS** with every project check passing. It rebuilt the
-databases and `runs/signoff.csv` of run `clean-15` (commit `8ff5240`) byte for byte, so the
-figures below are those of `clean-15`. `doc/release_notes.rst` describes the release and
-`runs/runs.rst` lists every run.
+Release 1.3 has a base, the 1.2 design with 47 spare cell groups in its base layers, and
+ECO 1, a metal-only change of the base that drops cluster flits corrected to zero. Both are
+signed off by run `clean-17`, one `make signoff` from a clean checkout of commit `8f6a2b5`,
+which gave **SIGNOFF PASS** for `signoff/puc.toml` and `signoff/puc_eco1.toml`, with every
+project check passing. The figures below are from that run. `doc/release_notes.rst`
+describes the release, `runs/release_1_3.rst` and `runs/eco1.rst` record it, and
+`runs/runs.rst` lists every run. Releases 1.2, 1.1 and 1.0 rebuild from commits `8bd3ead`,
+`4b4d73c` and `fb9afa0`.
 
-Releases 1.1 and 1.0 rebuild from commits `4b4d73c` and `fb9afa0`. Release 1.3 (spare cell
-groups in the base, then ECO 1) is in progress on the current commits and has no figures yet.
+![ECO 1 layout](runs/puc_eco1.png)
 
-![final layout](runs/puc_final.png)
-
-The picture shows the cells of the final `clean-15` database by unit (`make final-image`).
+Cells of ECO 1's final database by unit, free spares green, used spares magenta and the
+nets that ECO 1 routed again red (`make eco1-image`).
 
 ## Targets and results
 
-Figures are from `clean-15` unless a cell names another run, and every target is met unless
-its cell says otherwise.
+| Figure | Target | 1.3 base | 1.3 ECO 1 |
+|---|---|---|---|
+| power at SS, workload | below 1.0's 29.41 mW | 28.79 mW, spares 0.007 mW, estimate | 28.79 mW |
+| setup at SS, func | +20 ps | +24.9 ps | +24.9 ps |
+| hold at FF, func and shift | +5 ps, also before the ECO | +7.2 ps, +7.2 ps before (`pre-eco-17`) | +7.2 ps |
+| clock-gating checks, both levels | met | table +161.9 / +125.2 ps, entry +90.7 / +98.0 ps | same, entry +90.8 ps setup |
+| forwarding loop | own path groups | reported (`build/views`) | reported |
+| clock insertion, skew at SS | <= 350 ps, <= 64.6 ps | 212.2 to 257.7 ps, 45.5 ps | unchanged |
+| clock slew | 100 ps SS, 60 ps TT | 73.2 ps, 50.9 ps | 73.2 ps, 50.9 ps |
+| port skew | 44.4 ps | 19.2 ps | 19.2 ps |
+| SLVT share | <= 28% | 4.0% | 4.0% |
+| outline | 3:2 at 52%, die <= 20,250 um2 | 169.67 x 114.45 um (19,420 um2) | the base's |
+| placed cells | <= 51,000 | 44,106, of them 799 spares | the base's |
+| spare cells | 1% to 2%, reach 20 um | 47 groups, 1.81%, 18.55 um | 7 used, 745 free |
+| metal-only change | 0 cells added, removed, moved, resized | none | 0, 0, 0, 0; 83 nets routed, bound 116 |
+| hold cells | <= 3,738 | 1,133 | 1,133 |
+| routing layers | signals M1 to M7 | met, 0 router markers | met |
+| static IR drop | <= 3% | 2.32%, estimate | 2.32% |
+| DRC, LVS | clean | pass (default draw) | pass (default draw) |
+| timing models | within 5 ps | 3.7 ps | 3.7 ps |
+| input stall | 0 | 0 | 0 |
+| correction latency | <= 7 cycles | 6 cycles (`tb/unit`) | 6 cycles (patched unit bench) |
+| equiv, rtl, crossings, structure | pass | pass | pass, against the patched RTL |
+| mutants, coverage | as 1.2 | 30/30, 20/20; 100% lines, 99.47% branches | the same |
+| function | 1.2's; ECO 1's interface | locked bench on RTL and both netlists, equiv, rtl | patched bench, crossed benches (`runs/eco1.rst`) |
+| scan shift, four-state run | pass | pass, spare flops on no chain | pass |
 
-| Figure | Target | 1.2 (`clean-15`) |
-|---|---|---|
-| power at SS, workload | from 1.1 below 1.0's 29.41 mW | 28.82 mW (SRAMs 22.95, clock 2.32, other 3.55), estimate; 1.1: 29.47 mW |
-| setup at SS | 889 ps; from 1.1 +20 ps in func | +24.5 ps func, +716.5 ps shift |
-| hold, both modes | >= 0 at SS, TT, FF; from 1.1 +5 ps at FF, also before the ECO | func +7.6 ps FF, +28.3 ps SS; shift +7.6 ps FF; +7.6 ps FF before the ECO (`pre-eco-15`) |
-| clock-gating checks, both gate levels | setup at SS, hold at FF | table gates +185.9 ps setup, +104.6 ps hold; entry gates +110.8, +93.6 ps |
-| forwarding loop | own path groups at SS | `forwarding_loop` +255.1 ps, `forwarding_read` (from the bank read clock) +81.4 ps |
-| clock insertion at SS | <= 350 ps | 214.8 to 260.4 ps at every register and SRAM clock pin, extracted |
-| clock skew at SS | <= 80 ps; from 1.2 <= 1.1's 64.6 ps | 45.6 ps, 37.6 ps at FF |
-| clock slew | <= 100 ps at SS on every clock pin (tree target); 60 ps at TT (sign-off) | 74.0 ps at SS, both modes; 51.5 ps at TT |
-| port skew (sign-off) | 5% of the period | 22.1 ps |
-| slew, capacitance, fanout | Liberty limits | no pin over |
-| output port buffers | every output, next to its pin | none missing (sign-off); each within 40 um |
-| SLVT share | <= 28% of cells | 4.5% of 43,190 |
-| outline | 3:2, 52% start; die <= 20,250 um2 (locked goal) | die 168.90 x 113.94 um (19,244 um2), core 164.81 x 109.62 um, 54.4% final |
-| routing layers | signals M1 to M7, power M8, M9 | no signal above M7, 0 router markers |
-| static IR drop | <= 3% per rail | 2.17% (13.6 mV), estimate |
-| DRC and LVS | clean | LVS pass. DRC 0 judged markers on 134 of 204 windows in 7 draws (`drc-draws-15`). The other 70 pass on clips (`drc-clips-15b`, self-test `drc-self-test-15b`). Met on both, ACTIVE.LUP.1 unjudged on clips. |
-| placed cells | from 1.1 <= 51,000 | 43,190 and taps (1.1: 43,646, 1.0: 55,499) |
-| hold delay cells and buffers | from 1.1 <= half of 1.0's 7,476 | 1,084 (`make hold-classes`) |
-| input stall, one event per 506 cycles | 0 | 0 (`test=workload`) |
-| full-rate deposits, single and alternating bins | bit-exact | pass, RTL and both netlists |
-| correction latency | <= 7 cycles, buffer read to output register | 6 cycles, read enable to output valid (`tb/unit`) |
-| timing models | agree with flat timing | every port within 5 ps at SS and FF, worst 4.9 ps (`make model-check`) |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 |
-| coverage | 90% lines and branches; from 1.1 as 1.0 (100%, 99.49%) | 100% lines (met), 99.47% branches (187 of 188), as 1.1 point for point and 0.02 points below 1.0 |
-| equivalence, RTL compare, crossings, structure | pass | pass |
-| tables unchanged in function | 1.2 units equal to 1.1 and 1.0 | both by SBY k-induction with `scan_en` low and 120,000 random cycles a unit and release, 1.1 also with `scan_en` free (`make table-compare` at `1ea4e1b`) |
-| scan chains | 15 on clk, 1 on cfg_clk, shift through all | 15 of 462 or 463 flops, 1 of 70, every bit back (`scripts/scan_shift`) |
-| control outputs known after reset | no X | pass (`scripts/xprop`) |
-
-Clock insertion and skew are from `scripts/clock_check.tcl`, the SLVT share from
-`scripts/check_floorplan.tcl` and the gate and loop slacks from the views' timing reports.
+Clock figures are from `scripts/clock_check.tcl`, the spare, SLVT and outline figures from
+`scripts/check_floorplan.tcl`, and the gate slacks from the views' timing reports.
 
 ## Closed and open
 
 Closed:
 
-- specification, interface, integration notes and design review (`doc/`)
-- model, cases and locked testbench with ten runs on RTL and netlists (`tb/README.rst`)
-- RTL and its table compare with 1.1 and 1.0 (`runs/release_1_2.rst`)
-- flow to GDS, ECO stage and hand-off views (`runs/views_reports.rst`)
-- sign-off of 1.2 (`runs/signoff_clean.rst`), with no miss pending and the lock check passing
+- specification, interface, integration notes, design review to R17 (`doc/`)
+- model, cases and locked testbench on RTL and netlists (`tb/README.rst`)
+- spare groups in the base (`runs/release_1_3.rst`) and ECO 1 in metal only (`runs/eco1.rst`)
+- sign-off of 1.3 base and ECO 1, with no miss pending and the lock check passing
+- the ECO hold test, now with rounds, passes (`runs/eco_hold_test.rst`)
+- the seed-45 M3.W.1 marker, a window artefact (`runs/drc_marker_seed45.rst`)
 
 Open, or covered in part (detail in the known limits of `doc/release_notes.rst`):
 
-- Sign-off judges DRC only on the windows that it draws, and the project's clip check cannot
-  judge ACTIVE.LUP.1 (`runs/drc_coverage.rst`).
-- The seed-45 M3.W.1 marker that misled the clip check before `b3f4fca` is not traced.
-- `make eco-hold-test` fails on 19 endpoints moved by the new nets, as the ECO runs one round.
-  The release ECO never enters that branch (`runs/eco_hold_test.rst`).
-- Branch coverage is 0.02 points below 1.0, because 1.1 removed six load-enable branches.
+- DRC is judged only on the windows that sign-off draws, for 1.3 the default draw
+  (`runs/drc_coverage.rst` for 1.2's seeded draws and clip check).
+- ECO 1's rounds have no mend for a setup miss; none was needed.
+- Branch coverage is 0.02 points below 1.0 (six load-enable branches removed in 1.1).
 - The table compare against 1.0 holds with `scan_en` low only (`tests/table_compare`).
 - Design repair misses nets held constant by `scan_en` alone. Sign-off found none over.
-- Power and IR drop are estimates on the typical-only abstract SRAM views (1.5 mW per two-port
-  and 2.0 mW per single-port macro added). IR drop is static with an ideal supply at M9.
-- Equivalence and RTL compares hold `scan_en` and `scan_mode` at 0, and one compare point
-  rests on simulation.
+- Power and IR drop are static estimates on the typical-only SRAM views.
+- Equivalence and RTL compares hold `scan_en` and `scan_mode` at 0; one point rests on
+  simulation.
 - The scan shift check takes its chains from the netlist, so a re-ordered chain passes.
 - The four-state run sees a register without reset only while it is unknown after `rst_n`.
 - The planted faults name present registers and chains.
-- The timing-model check covers `func` only, without resets, 0.1 ps inside its limit.
+- The timing-model check covers `func` only, without resets.
 - OpenSTA does not time the gates' clock-gating checks in shift. Sign-off does.
 
 ## Building and testing
 
 The test command is `make ci`, also run by `.ci/run`. It runs sign-off's lock, design, bench,
-coverage and mutants checks, `tb/unit/run.sh`, `scripts/xprop/run.sh`, the table compare, the
-flow through placement with the floorplan check and sign-off's early checks.
+coverage and mutants checks, ECO 1's lock, design, bench and unit bench on the patched copy,
+`tb/unit/run.sh`, `scripts/xprop/run.sh`, the table compare, and the flow through placement
+with the floorplan check and sign-off's early checks.
 
 | Group | `make` targets |
 |---|---|
 | flow | `synth`, `synth-units`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds`, `eco`, `views` |
+| ECO 1 | `eco1-src`, `eco1-synth`, `eco1`, `views-eco1`, `eco1-cross`, `eco1-image` |
 | checks | `model-check`, `bad-views`, `table-compare`, `scan-shift`, `clock-check`, `eco-hold-test`, `drc-full`, `drc-full-self-test` |
 | reports | `hold-classes`, `hold-estimate`, `clock-power`, `final-image`, `routed-image` |
-| parts of `make ci` | `function`, `unit`, `early` |
+| parts of `make ci` | `function`, `function-eco1`, `unit`, `early` |
 
-`make signoff` runs every stage to GDS and the views, then `signoff` with `--record` and the
-project's checks, in 70 to 130 minutes. The release notes describe every target.
+`make signoff` builds the base and ECO 1 with their views, then runs `signoff` on both
+configurations with `--record` and the project's checks on both, in about 100 minutes.
 
 `build` must link to a folder outside the checkout (for example under /var/cache).
 `NUM_CORES` (12 by default) sets the threads, and the databases repeat byte for byte at one
