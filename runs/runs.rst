@@ -166,6 +166,33 @@ clean-16                make signoff at         +24.5      0          +7.6      
                         8bd3ead, PASS                                                                 clean-15
 release-16              release run on          +24.5      0          +7.6       0            0       30 passed, record
                         clean-16, PASS                                                                compared
+v13a                    make signoff at         +24.9      0          +7.2       0            0       spare supply pins
+                        dc0e7aa, working copy,                                                        on no net
+                        FAIL
+eco1-a                  ECO 1 on v13a and       +24.9      0          +7.2       -            0       grid and ir as v13a;
+                        sign-off without the                                                          83 nets rerouted
+                        decks, FAIL
+eco1-cross-a            crossed benches on      -          -          -          -            -       9 and 10 runs fail,
+                        v13a and eco1-a, PASS                                                         as expected
+drc-trace-15            seed-45 M3.W.1 marker   -          -          -          -            -       window artefact
+                        on clean-15
+v13b                    make signoff at         +24.9      0          +7.2       0            0       slvt_swap fault
+                        3843006, working copy,                                                        build stopped
+                        base FAIL, ECO 1 PASS
+eco-hold-test-17        ECO hold branch in      +23.3      0          0.0        0            0       2 rounds, 2,043
+                        rounds on v13b, PASS                                                          cells
+clean-17                make signoff at         +24.9      0          +7.2       0            0       44,106 cells, 799
+                        8f6a2b5, PASS (base                                                           spares; 28.79 mW
+                        and ECO 1)
+pre-eco-17              sign-off's slack on     +28.6      0          +7.2       -            -       before the ECO
+                        the routed database                                                           stage
+                        of clean-17, PASS
+release-17              release run on the      +24.9      0          +7.2       0            0       record compared
+                        base of clean-17, PASS
+release-eco1-17         release run on ECO 1    +24.9      0          +7.2       0            0       record compared
+                        of clean-17, PASS
+eco1-cross-17           crossed benches on      -          -          -          -            -       9 and 10 runs fail,
+                        clean-17, PASS                                                                as expected
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -229,6 +256,17 @@ netlists, views and ``runs/signoff.csv`` of ``clean-15`` byte for byte (the SPEF
 in their date line, the GDS in the time stamps of its cell records), and signs off 1.2. The
 DRC draws and clips and the ECO hold tests ran on the ``clean-15`` build.
 
+
+The 1.3 runs are recorded in ``release_1_3.rst`` and ``eco1.rst``. ``v13a`` placed the first
+spare groups, whose gates and ties kept their supply pins on no net, because
+``global_connect`` skips ``dont_touch`` cells. Its ECO 1 (``eco1-a``) ran in a working copy
+on its database and passed every sign-off check but those two (the decks were left out).
+``v13b`` connected the spares' supplies and ran ``make signoff`` with ECO 1; its base failed
+only the ``slvt_swap`` fault, whose builder stopped on a ``dont_touch`` spare, and ECO 1
+passed. ``clean-17`` is ``make signoff`` from a clean checkout of ``8f6a2b5``, which signs off
+both parts of 1.3. ``drc-trace-15`` is recorded in ``drc_marker_seed45.rst`` and
+``eco-hold-test-17`` in ``eco_hold_test.rst``, whose hold figure is under the raised
+uncertainty of the test.
 
 ``make signoff`` from a clean checkout took 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
 in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A rerun of
