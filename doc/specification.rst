@@ -689,6 +689,10 @@ the correction unit, against 18,844 and 7,105 in 1.0, and the flat synthesis hol
 cells. The hold repair by endpoint class (section Timing budgets) needs 1,094 hold
 cells instead of 7,476, and run ``clean-13`` placed 43,646 cells.
 
+Release 1.3 adds 47 spare groups of 17 cells, 799 cells and 88 um2 (section Spare cells).
+Run ``clean-17`` placed 44,106 cells, of them 799 spares, 1.81%, against the 1% to 2% that
+the spares must make up.
+
 Targets
 =======
 
@@ -811,6 +815,12 @@ Run (``+test=``)     Content
 ``registers``        register map, table write and readback, counters
 ``random``           random stalls and traffic (``+seed=N``)
 ===================  ==========================================================================
+
+ECO 1's copy of the testbench (``eco/eco1_bench.patch``) adds the run ``zero``: an event
+whose clusters all correct to zero, a zero cluster last in an event with the next header
+back to back, a subtrahend exactly equal to the energy (energy 100, area 256, density 25), a
+header with bunch ID 0 and no flags, and a core reset in mid-event with zero clusters in the
+pipeline. Its model and cases leave out every cluster flit corrected to zero.
 
 The workload run gives the activity for power analysis. Sign-off runs the testbench on RTL
 and netlists. The project's own scripts cover the scan shift through every chain
