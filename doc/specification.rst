@@ -419,6 +419,14 @@ reach gives twice the density of groups where late changes are most likely. The 
 cells that legalization and repair move. The groups are placed FIRM, so that no later
 placement moves them.
 
+The count follows from the reach. The core outside the macros is about 14,600 um2, and a
+group placed at the farthest uncovered cell serves about 313 um2 of it, well under the
+908 um2 of a 17 um disc, because the discs overlap and the dense units take groups at half
+the area each. That gives 47 groups, 799 cells, 1.8% of about 44,000 placed cells, inside the
+1% to 2% asked for. Scaled with the square of the reach, 20 um would give about 34 groups
+(1.3%) with no room for cells that move after placement, and 12 um over the whole core
+about 94 (3.6%), over the share.
+
 Every input of a group, the flop's clock, data, scan-in and scan-enable included, is tied to
 the group's tie-low, and every output is left open. The spare flops are therefore on no
 chain and no clock net and add no clock power. The spare gates, the ties and the tie-low nets
