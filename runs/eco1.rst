@@ -65,6 +65,17 @@ hold at the ``cout_valid`` port             +94.0 ps     +71.2 ps
 endpoints under 0 ps                        0            0
 ==========================================  ===========  ===========
 
+The stage's own miss check was seen to fail in run ``eco1-fail-17``: ``eco/eco1.sh`` with
+``ECO1_ROUNDS`` = 1 on a copy of the base's database, in a scratch folder whose
+``constraints/`` held both mode files with the hold uncertainty raised from 8 to 24 ps (as
+the ECO hold test does). Round 0 connected the same seven spares and routed clean, its
+timing listed 2,420 hold misses (worst -9.2 ps in func and -7.9 ps in shift at FF), and the
+stage stopped without writing ``8_eco1.odb``::
+
+    FAIL eco1: endpoints still miss after round 1; no database written
+
+The round number in that message counts the rounds run, one here.
+
 The zero test costs the ``cout_valid`` path 114 ps of its setup slack, which stays well over
 the 20 ps target. Sign-off's own timing of ECO 1 gives +24.9 ps of setup at SS and +7.2 ps
 of hold at FF in both modes, as for the base.
