@@ -191,6 +191,9 @@ release-17              release run on the      +24.9      0          +7.2      
                         base of clean-17, PASS
 release-eco1-17         release run on ECO 1    +24.9      0          +7.2       0            0       record compared
                         of clean-17, PASS
+eco1-fail-17            ECO 1, one round, hold  +24.9      0          -9.2       0            0       stopped, no database
+                        uncertainty 24 ps,                                                            written
+                        FAIL as intended
 eco1-cross-17           crossed benches on      -          -          -          -            -       9 and 10 runs fail,
                         clean-17, PASS                                                                as expected
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
@@ -264,7 +267,8 @@ on its database and passed every sign-off check but those two (the decks were le
 ``v13b`` connected the spares' supplies and ran ``make signoff`` with ECO 1; its base failed
 only the ``slvt_swap`` fault, whose builder stopped on a ``dont_touch`` spare, and ECO 1
 passed. ``clean-17`` is ``make signoff`` from a clean checkout of ``8f6a2b5``, which signs off
-both parts of 1.3. ``drc-trace-15`` is recorded in ``drc_marker_seed45.rst`` and
+both parts of 1.3. ``eco1-fail-17`` ran ECO 1 on a copy of the ``v13b`` base under raised hold uncertainty to see
+its miss check fail (``eco1.rst``). ``drc-trace-15`` is recorded in ``drc_marker_seed45.rst`` and
 ``eco-hold-test-17`` in ``eco_hold_test.rst``, whose hold figure is under the raised
 uncertainty of the test.
 
