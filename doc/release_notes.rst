@@ -152,8 +152,9 @@ own commits (below): check out the commit, link ``build/`` to an empty folder an
 Layout
 ------
 
-``runs/puc_final.png`` shows the cells of the final database (``7_eco.odb`` of run
-``clean-15``) coloured by unit, made by ``make final-image``. The four bank pairs (hatched)
+``runs/puc_final.png`` showed the cells of the final database (``7_eco.odb`` of run
+``clean-15``) coloured by unit, made by ``make final-image``; from 1.3 it shows the base of
+``clean-17``, with the spare groups as white outlines, and ``runs/puc_eco1.png`` shows ECO 1. The four bank pairs (hatched)
 lie along the north edge with the ingest (orange), accumulators (red) and readout (yellow)
 between and below them. The cluster SRAM pair and cluster buffer (purple) are on the west and
 the sort network (green) is in the centre over its blockage strips. The density unit (cyan)

@@ -5,7 +5,7 @@ colors = {
     "u_acc": 0xff4040, "u_ingest": 0xffa040, "u_readout": 0xffff40, "u_ring_sort": 0x40ff40,
     "u_density": 0x40ffff, "u_correction": 0x4080ff, "u_cluster_buffer": 0xc040ff,
     "u_register_port": 0xff40c0, "u_event_control": 0xffffff, "u_status_counters": 0xa0a060,
-    "spare": 0x40ff40, "spare_used": 0xff40ff, "eco_wire": 0xff2020,
+    "spare": 0xffffff, "spare_used": 0xff40ff, "eco_wire": 0xff2020,
 }
 
 layout = pya.Layout()
@@ -40,8 +40,11 @@ for name in sorted(layers, key=lambda key: order.index(key) if key in order else
     color = colors.get(name, 0xc0c0c0)
     node.fill_color = color
     node.frame_color = color
-    node.dither_pattern = 0 if name not in ("macro", "blockage") else 5
-    node.width = 1
+    # the spare cells are drawn as thick outlines, so that they stand out from the units
+    node.dither_pattern = 0 if name not in ("macro", "blockage", "spare", "spare_used") else 5
+    if name in ("spare", "spare_used"):
+        node.dither_pattern = 1
+    node.width = 3 if name in ("spare", "spare_used") else 1
     node.name = name
     view.insert_layer(view.end_layers(), node)
 node = pya.LayerPropertiesNode()

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match spare_g* [$inst getName]]} {
     set unit spare
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_g*_low [[$iterm getNet] getName]]} {
         set unit spare_used
       }
     }

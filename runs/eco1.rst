@@ -165,7 +165,7 @@ Layout
 .. image:: puc_eco1.png
 
 ``runs/puc_eco1.png`` (``make eco1-image``) shows the units of ``8_eco1.odb`` as in the base's
-picture, the free spare cells in green, the seven used ones in magenta and the routed
+picture, the free spare cells in white, the seven used ones in magenta and the routed
 segments of the 29 touched nets in red. The zero test lies against the east edge beside the
 output registers. The four NOR4 groups lie 2.6, 10.0, 24.0 and 32.9 um from the centre of
 the output stage, so the nets of the energy bits 12 to 15 run about 33 um west and back,

@@ -20,7 +20,7 @@ describes the release, `runs/release_1_3.rst` and `runs/eco1.rst` record it, and
 
 ![ECO 1 layout](runs/puc_eco1.png)
 
-Cells of ECO 1's final database by unit, free spares green, used spares magenta and the
+Cells of ECO 1's final database by unit, free spares white, used spares magenta and the
 nets that ECO 1 routed again red (`make eco1-image`).
 
 ## Targets and results
