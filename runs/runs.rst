@@ -272,10 +272,12 @@ its miss check fail (``eco1.rst``). ``drc-trace-15`` is recorded in ``drc_marker
 ``eco-hold-test-17`` in ``eco_hold_test.rst``, whose hold figure is under the raised
 uncertainty of the test.
 
-``make signoff`` from a clean checkout took 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
+``make signoff`` from a clean checkout took 90 minutes in ``clean-17``, which builds ECO 1 and
+signs off both parts, 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
 in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A rerun of
 ``make signoff`` from a fresh clone of ``f192400`` took 127 minutes. It is not in the table.
 
 The test command ``make ci``, run by ``.ci/run``, passed at commit ``f3216f9`` in a fresh
 clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 770 s. The commits
-from there to ``b723f92`` change only records.
+from there to ``b723f92`` change only records. At commit ``8f6a2b5`` it passed in 678 s,
+with ECO 1's lock, design, bench and unit bench on the patched copy (run ``ci-17``).

@@ -1,15 +1,29 @@
 name,figure,value
 puc,bench_input_stall_cycles,0
-puc,cell_area_um2,6057.39
-puc,core_area_um2,18066.3
-puc,die_area_um2,19244.4
+puc,cell_area_um2,6154.48
+puc,core_area_um2,18244.5
+puc,die_area_um2,19419.6
 puc,excepted_endpoints,272
 puc,exceptions,24
-puc,hold_slack_ns,0.007583
+puc,hold_slack_ns,0.007223
 puc,max_delays_ns,5.889
 puc,period_ns,0.889
-puc,power_mw,28.8169
-puc,setup_slack_ns,0.024513
+puc,power_mw,28.7885
+puc,setup_slack_ns,0.024909
 puc,synth_cells,41714
 puc,timed_endpoints,31382
-puc,wire_length_um,218053
+puc,wire_length_um,218264
+puc_eco1,bench_input_stall_cycles,0
+puc_eco1,cell_area_um2,6154.48
+puc_eco1,core_area_um2,18244.5
+puc_eco1,die_area_um2,19419.6
+puc_eco1,excepted_endpoints,272
+puc_eco1,exceptions,24
+puc_eco1,hold_slack_ns,0.007223
+puc_eco1,max_delays_ns,5.889
+puc_eco1,period_ns,0.889
+puc_eco1,power_mw,28.7901
+puc_eco1,setup_slack_ns,0.024901
+puc_eco1,synth_cells,41719
+puc_eco1,timed_endpoints,31382
+puc_eco1,wire_length_um,218716
