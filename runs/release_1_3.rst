@@ -47,7 +47,7 @@ nets routed again                  none                             none        
 The power shares, the clock figures and the hold cells are measured as for 1.2
 (``release_1_2.rst``): sign-off's ``macro_power_mw`` and ``clock_power_mw``, the project's
 clock check over every register and SRAM clock pin (setup and hold slack of the gates from
-the hand-off timing reports at SS and FF), and ``make hold-classes``. The spares' power is
+the hand-off timing reports at SS and FF), and ``make hold-classes`` (``hold_classes_1_3.rst``). The spares' power is
 their sum in sign-off's per-instance power table (``scripts/spare_power.py``): 7.2 uW, all of
 it leakage, since no input of a free spare ever changes. ``pre-eco-17`` is sign-off's slack
 check on the routed database before the ECO stage, which gave setup +28.6 ps at SS and hold
