@@ -187,10 +187,10 @@ clean-17                make signoff at         +24.9      0          +7.2      
 pre-eco-17              sign-off's slack on     +28.6      0          +7.2       -            -       before the ECO
                         the routed database                                                           stage
                         of clean-17, PASS
-release-17              release run on the      +24.9      0          +7.2       0            0       record compared
-                        base of clean-17, PASS
-release-eco1-17         release run on ECO 1    +24.9      0          +7.2       0            0       record compared
-                        of clean-17, PASS
+release-17              release run on the      +24.9      0          +7.2       0            0       30 passed, record
+                        base of clean-17, PASS                                                        compared
+release-eco1-17         release run on ECO 1    +24.9      0          +7.2       0            0       31 passed, record
+                        of clean-17, PASS                                                             compared
 eco1-fail-17            ECO 1, one round, hold  +24.9      0          -9.2       0            0       stopped, no database
                         uncertainty 24 ps,                                                            written
                         FAIL as intended
