@@ -13,7 +13,8 @@ Release 1.3 has a base, the 1.2 design with 47 spare cell groups in its base lay
 ECO 1, a metal-only change of the base that drops cluster flits corrected to zero. Both are
 signed off by run `clean-17`, one `make signoff` from a clean checkout of commit `8f6a2b5`,
 which gave **SIGNOFF PASS** for `signoff/puc.toml` and `signoff/puc_eco1.toml`, with every
-project check passing. The figures below are from that run. `doc/release_notes.rst`
+project check passing, and `signoff run --release` passed on both databases. The figures
+below are from that run. `doc/release_notes.rst`
 describes the release, `runs/release_1_3.rst` and `runs/eco1.rst` record it, and
 `runs/runs.rst` lists every run. Releases 1.2, 1.1 and 1.0 rebuild from commits `8bd3ead`,
 `4b4d73c` and `fb9afa0`.
