@@ -14,7 +14,8 @@ ECO 1, a metal-only change of the base that drops cluster flits corrected to zer
 signed off by run `clean-17`, one `make signoff` from a clean checkout of commit `8f6a2b5`,
 which gave **SIGNOFF PASS** for `signoff/puc.toml` and `signoff/puc_eco1.toml`, with every
 project check passing, and `signoff run --release` passed on both databases. The figures
-below are from that run. `doc/release_notes.rst`
+below are from that run. Commits after `8f6a2b5` change records and the picture scripts
+only. `doc/release_notes.rst`
 describes the release, `runs/release_1_3.rst` and `runs/eco1.rst` record it, and
 `runs/runs.rst` lists every run. Releases 1.2, 1.1 and 1.0 rebuild from commits `8bd3ead`,
 `4b4d73c` and `fb9afa0`.
