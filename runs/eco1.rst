@@ -127,7 +127,14 @@ fault ``zero_test_no_bit63``, patched bench                 caught, ``zero`` run
 fault ``zero_test_no_bit63_unit``, patched unit bench       caught, ``FAIL correction_tb``
 ==========================================================  =================================
 
-The crossed benches were run by ``make eco1-cross`` (``tests/eco1_cross``), which fails
+Run ``eco1-cross-17`` (``make eco1-cross`` on the ``clean-17`` build) gave::
+
+    locked bench on the ECO 1 netlist: 10 runs; final netlist fails in alternating, directed, random, realign, registers, reset_cfg, reset_core, reset_min, workload; synthesised netlist fails in none
+    patched bench on the base netlist: 11 runs; final netlist fails in alternating, directed, random, realign, registers, reset_cfg, reset_core, reset_min, workload, zero; synthesised netlist fails in none
+    PASS eco1 cross: both crossed benches fail exactly in the runs that the change shows in
+
+The same crossings at RTL, with scratch configurations whose bench or RTL was swapped, failed
+in the same runs. The crossed benches were run by ``make eco1-cross`` (``tests/eco1_cross``), which fails
 unless each fails in exactly the runs whose expected output the change alters at
 ``PHI_COLUMNS`` = 12, and passes at the synthesised netlist of its own function. The check
 was seen to fail when given the base's own sign-off report in place of the locked bench on
