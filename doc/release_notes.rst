@@ -119,6 +119,11 @@ Known limits
 - The spare reach of 18.55 um is set by a clock buffer added after the groups were placed,
   1.45 um inside the floorplan check's 20 um.
 - The crossed benches run at gate level by ``make eco1-cross``, outside ``make signoff``.
+- The flow's own steps leave the spare flops out by name, but OpenROAD's ``repair_design`` and
+  ``repair_timing`` take no list of cells to skip. They leave the spare flops alone because
+  every pin of a spare flop is on a ``dont_touch`` tie-low net and its output is open, so no
+  path or net of theirs needs repair. No spare flop was resized in ``clean-17`` (the floorplan
+  check finds every group with its masters).
 - The limits of 1.2 below still hold for both parts, except the model check's margin, whose
   worst difference is now 3.7 ps.
 
