@@ -280,4 +280,5 @@ in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A 
 The test command ``make ci``, run by ``.ci/run``, passed at commit ``f3216f9`` in a fresh
 clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 770 s. The commits
 from there to ``b723f92`` change only records. At commit ``8f6a2b5`` it passed in 678 s,
-with ECO 1's lock, design, bench and unit bench on the patched copy (run ``ci-17``).
+with ECO 1's lock, design, bench and unit bench on the patched copy (run ``ci-17``), and at
+commit ``510aa43``, after the 1.3 records, in 830 s (run ``ci-17b``).

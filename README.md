@@ -87,7 +87,8 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
 
 ## Building and testing
 
-The test command is `make ci`, also run by `.ci/run`. It runs sign-off's lock, design, bench,
+The test command is `make ci`, also run by `.ci/run`, which passed at `510aa43` in a fresh
+clone with an empty HOME. It runs sign-off's lock, design, bench,
 coverage and mutants checks, ECO 1's lock, design, bench and unit bench on the patched copy,
 `tb/unit/run.sh`, `scripts/xprop/run.sh`, the table compare, and the flow through placement
 with the floorplan check and sign-off's early checks.
