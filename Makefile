@@ -14,6 +14,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# the one layout is closed under the constraints of the 1.2 GHz grade and signed off in both
+# grades (constraints/grades.tsv); these name them for every stage and script of the flow
+export PUC_FLOW_SDC = constraints/func_1200.sdc
+export PUC_FLOW_SHIFT_SDC = constraints/shift_1200.sdc
+
 RESULTS = build/flow/results/asap7/puc/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/puc/$(FLOW_VARIANT)
 
@@ -94,16 +99,34 @@ xprop:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+	signoff run $(GRADE_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early-1200 -j $(SIGNOFF_JOBS)
 
-ci: function function-eco1 unit xprop early table-compare
+# setup endpoints under +66 ps at a stage (SLACK_STAGE, default 3_place) by class, under the
+# flow's constraints, those of the 1.2 GHz grade
+SLACK_STAGE ?= 3_place
+.PHONY: slack-classes
+slack-classes:
+	mkdir -p build/slack_classes
+	SLACK_STAGE=$(SLACK_STAGE) SLACK_TABLE=$(CURDIR)/build/slack_classes/$(FLOW_VARIANT)_$(SLACK_STAGE).tsv \
+		$(ORFS) run RUN_SCRIPT=flow/slack_classes.tcl RUN_LOG_NAME_STEM=$(SLACK_STAGE)_slack_classes
+	python3 flow/slack_classes.py build/slack_classes/$(FLOW_VARIANT)_$(SLACK_STAGE).tsv \
+		--title "Setup endpoints by class, $(SLACK_STAGE)" > build/slack_classes/$(FLOW_VARIANT)_$(SLACK_STAGE).rst
+	cat build/slack_classes/$(FLOW_VARIANT)_$(SLACK_STAGE).rst
 
-# ECO 1's lock, design and bench on the patched copy; its configuration must include the
-# locked limits, which the lock check shows only by the absence of a note
-.PHONY: function-eco1
-function-eco1: eco1-src
-	signoff run signoff/puc_eco1.toml --only lock,design,bench --out build/signoff/function-eco1 -j $(SIGNOFF_JOBS)
-	python3 scripts/lock_note.py build/signoff/function-eco1/report.json
-	UNIT_BUILD=$(CURDIR)/build/unit_eco1 $(ECO1_SRC)/tb/unit/run.sh
+ci: grades function function-1200 unit xprop early table-compare
+
+# the grades' constraint sets and design descriptions against their generator
+.PHONY: grades
+grades:
+	python3 constraints/gen_grades.py --check
+
+# the 1.2 GHz grade's design description and bench at its own period; its configuration must
+# include the locked limits, which the lock check shows only by the absence of a note
+GRADE_CONFIG = signoff/puc_1200.toml
+.PHONY: function-1200
+function-1200:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/function-1200 -j $(SIGNOFF_JOBS)
+	python3 scripts/lock_note.py build/signoff/function-1200/report.json
 
 scan-shift:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift/run.sh $(SCAN_SHIFT_INPUT)
@@ -117,7 +140,8 @@ VIEWS_DIR ?= build/views
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_STEM ?= 7_eco
 VIEW_THREADS ?= 4
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_STEM=$(VIEW_STEM) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_GRADE ?=
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_STEM=$(VIEW_STEM) VIEWS_DIR=$(VIEWS_DIR) VIEW_GRADE=$(VIEW_GRADE)
 VIEW_OPENROAD = openroad -no_init -threads $(VIEW_THREADS) -exit
 VIEW_FILES = $(foreach corner,slow fast,$(VIEWS_DIR)/puc_$(corner).lib \
                $(foreach mode,func shift,$(VIEWS_DIR)/puc_$(mode)_$(corner).sdc $(VIEWS_DIR)/puc_$(mode)_$(corner)_timing.rpt)) \
@@ -147,10 +171,25 @@ $(VIEWS_DIR)/puc_%_timing.rpt: $(VIEWS_DIR)/puc_%.sdc
 $(VIEWS_DIR)/puc_scan_chains.json:
 	$(VIEW_ENV) $(VIEW_OPENROAD) scripts/scan_chains.tcl
 
+# the 1.2 GHz grade's constraint set and timing reports, beside the one set of layout views
+GRADE_VIEWS = $(VIEWS_DIR)/puc_1200
+.PHONY: views-1200
+views-1200: views
+	rm -rf $(GRADE_VIEWS)
+	$(MAKE) --no-print-directory -j2 VIEWS_DIR=$(GRADE_VIEWS) VIEW_GRADE=_1200 \
+		$(foreach corner,slow fast,$(foreach mode,func shift,$(GRADE_VIEWS)/puc_$(mode)_$(corner).sdc \
+		$(GRADE_VIEWS)/puc_$(mode)_$(corner)_timing.rpt))
+
 # timing models in a small context against the flat timing of the same database
 .PHONY: model-check
 model-check:
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh
+
+# the same models under the 1.2 GHz grade's constraints
+.PHONY: model-check-1200
+model-check-1200:
+	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) MODEL_CHECK_DIR=build/model_check_1200 \
+		MODEL_CHECK_SDC=constraints/func_1200.sdc scripts/model_check/run.sh
 
 # the model check on two bad views (port driving cells counted in; both corners loaded),
 # which it has to fail; it reads the flat figures that make model-check writes
@@ -181,9 +220,13 @@ drc-full-self-test:
 # every check runs, and the target fails if any of them failed
 FINAL_ODB = $(RESULTS)/7_eco.odb
 
-signoff: views views-eco1 eco1-synth
+signoff: views views-1200
 	status=0; \
+	python3 constraints/gen_grades.py --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	python3 scripts/lock_note.py build/signoff/puc/report.json || status=1; \
+	python3 scripts/lock_note.py build/signoff/puc_1200/report.json || status=1; \
 	scripts/scan_shift/run.sh $(FINAL_ODB) || status=1; \
 	scripts/xprop/run.sh || status=1; \
 	tb/unit/run.sh || status=1; \
@@ -191,17 +234,7 @@ signoff: views views-eco1 eco1-synth
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
 	PLACED_ODB=$(FINAL_ODB) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(VIEW_ENV) MODEL_CHECK_THREADS=$(VIEW_THREADS) scripts/model_check/run.sh || status=1; \
-	signoff run signoff/puc_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	python3 scripts/lock_note.py build/signoff/puc_eco1/report.json || status=1; \
-	cmp $(VIEWS_DIR)/puc.lef $(ECO1_VIEWS)/puc.lef && echo "PASS lef: ECO 1's abstract equals the base's" \
-		|| { echo "FAIL lef: ECO 1's abstract differs from the base's"; status=1; }; \
-	SCAN_SHIFT_BUILD=build/scan_shift_eco1 scripts/scan_shift/run.sh $(RESULTS)/8_eco1.odb || status=1; \
-	XPROP_BUILD=build/verif/xprop_eco1 scripts/xprop/run.sh $(ECO1_SRC)/rtl || status=1; \
-	UNIT_BUILD=$(CURDIR)/build/unit_eco1 $(ECO1_SRC)/tb/unit/run.sh || status=1; \
-	CLOCK_ODB=$(RESULTS)/8_eco1.odb CLOCK_SPEF_SLOW=$(RESULTS)/8_eco1.spef CLOCK_SPEF_FAST=$(RESULTS)/8_eco1.spef \
-		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_check.tcl || status=1; \
-	PLACED_ODB=$(RESULTS)/8_eco1.odb FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	MODEL_CHECK_DIR=build/model_check_eco1 $(MAKE) --no-print-directory model-check VIEW_STEM=8_eco1 VIEWS_DIR=$(ECO1_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory model-check-1200 || status=1; \
 	exit $$status
 
 # the table units in rtl/ against those of releases 1.0 and 1.1, by proof and by random simulation
@@ -279,56 +312,3 @@ routed-image:
 final-image:
 	IMAGE_ODB=$(RESULTS)/7_eco.odb IMAGE_BOXES=$(REPORTS)/7_eco_units.txt openroad -no_init -exit flow/image.tcl
 	klayout -zz -rd boxes_file=$(REPORTS)/7_eco_units.txt -rd png_file=runs/puc_final.png -r flow/image.py
-
-# ECO 1: its patch on a copy of the RTL, model, bench and cases, whose cases are generated
-# again by the patched model; the frozen design in rtl/ still builds the base
-ECO1_DIR = build/eco1
-ECO1_SRC = $(ECO1_DIR)/src
-.PHONY: eco1-src
-eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl model sim tb design.json $(ECO1_SRC)/
-	cp -r tests/cases $(ECO1_SRC)/tests/
-	cd $(ECO1_SRC) && for patch in $(sort $(wildcard $(CURDIR)/eco/eco1*.patch)); do \
-		patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	python3 $(ECO1_SRC)/tests/cases/gen_cases.py > $(ECO1_DIR)/gen_cases.log
-	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
-
-# the patched RTL synthesised alone, for equivalence with the ECO netlist
-ECO1_NETLIST = build/flow/results/asap7/puc/eco1/1_2_yosys.v
-.PHONY: eco1-synth
-eco1-synth: eco1-src
-	$(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | sort | tr '\n' ' ')" $(ECO1_NETLIST)
-
-# ECO 1's rounds on the base's routed database, then its GDS as for the base
-.PHONY: eco1
-eco1: $(RESULTS)/7_eco.odb
-	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow eco/eco1.sh $(RESULTS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=puc -rd in_def=$(RESULTS)/8_eco1.def \
-		-rd in_files="$(ECO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/8_eco1.gds \
-		-rd tech_file=build/flow/objects/asap7/puc/$(FLOW_VARIANT)/klayout.lyt \
-		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/8_eco1_merge.log 2>&1
-
-$(RESULTS)/8_eco1.odb:
-	$(MAKE) --no-print-directory eco1
-
-# ECO 1's hand-off views
-ECO1_VIEWS = build/views_eco1
-.PHONY: views-eco1
-views-eco1: $(RESULTS)/8_eco1.odb
-	$(MAKE) --no-print-directory views VIEW_STEM=8_eco1 VIEWS_DIR=$(ECO1_VIEWS)
-
-# ECO 1's layout: units, spares free and used, and the wires of the nets it routed again
-.PHONY: eco1-image
-eco1-image:
-	IMAGE_ODB=$(RESULTS)/8_eco1.odb IMAGE_BOXES=$(REPORTS)/8_eco1_units.txt openroad -no_init -exit flow/image.tcl
-	python3 eco/eco1_wires.py $(REPORTS)/8_eco1_units.txt $(RESULTS)/8_eco1.def $(RESULTS)/8_eco1_changes.txt
-	klayout -zz -rd boxes_file=$(REPORTS)/8_eco1_units.txt -rd png_file=runs/puc_eco1.png -r flow/image.py
-
-# the locked bench on the ECO 1 netlist and the patched bench on the base netlist, which must
-# fail exactly in the runs that the change shows in (about 30 minutes; not part of make signoff)
-.PHONY: eco1-cross
-eco1-cross: eco1-src
-	tests/eco1_cross/run.sh $(RESULTS)
-

@@ -63,7 +63,8 @@
       "+test=reset_cfg",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=zero"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,7 +8,10 @@ export FLOW_DIR = $(PROJECT_DIR)/flow
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# every stage closes under the constraints of the faster grade (PUC_FLOW_SDC in the Makefile)
+PUC_FLOW_SDC ?= constraints/func_1200.sdc
+PUC_FLOW_SHIFT_SDC ?= constraints/shift_1200.sdc
+export SDC_FILE = $(PROJECT_DIR)/$(PUC_FLOW_SDC)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
@@ -60,14 +63,14 @@ export MAX_ROUTING_LAYER = M7
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL \
                   -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export PUC_SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export PUC_SHIFT_SDC = $(PROJECT_DIR)/$(PUC_FLOW_SHIFT_SDC)
 # setup is repaired to 20 ps at the estimates of the tree and global-route stages, the
 # release target, and hold repair keeps it
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export PUC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PUC_SDC = $(PROJECT_DIR)/$(PUC_FLOW_SDC)
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scan_enable.tcl

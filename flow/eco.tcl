@@ -29,8 +29,9 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $results/$start.odb
 set ::clock_tree_built 1
-set ::env(PUC_SDC) constraints/func.sdc
-set ::env(PUC_SHIFT_SDC) constraints/shift.sdc
+# the constraints that the flow closes under, those of the faster grade (Makefile)
+set ::env(PUC_SDC) $::env(PUC_FLOW_SDC)
+set ::env(PUC_SHIFT_SDC) $::env(PUC_FLOW_SHIFT_SDC)
 source $::env(FLOW_DIR)/modes.tcl
 read_mode func
 set block [ord::get_db_block]

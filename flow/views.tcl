@@ -38,7 +38,12 @@ read_db $results/$stem.odb
 
 if {$output eq "sdc"} {
   set mode $::env(VIEW_MODE)
-  set sdc_file constraints/$mode.sdc
+  # the grade's suffix in constraints/grades.tsv: empty for 1.125 GHz, _1200 for 1.2 GHz
+  set grade ""
+  if {[info exists ::env(VIEW_GRADE)]} {
+    set grade $::env(VIEW_GRADE)
+  }
+  set sdc_file constraints/$mode$grade.sdc
   read_spef $results/$stem.spef
   set ::clock_tree_built 1
   read_sdc $sdc_file

@@ -308,7 +308,9 @@ class PucModel:
             if area is None:
                 raise ValueError("area table not loaded")
             energy = corrected_energy(flit & 0xFFFF, area, self.density[group * RINGS + ring])
-            self.output.append(flit & ~0xFFFF | energy)
+            # a cluster corrected to zero is not sent, and its header still is
+            if energy:
+                self.output.append(flit & ~0xFFFF | energy)
         if mismatch:
             self.count("BUNCH_ID_MISMATCH")
         self.count("CORRECTED_EVENTS")

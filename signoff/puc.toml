@@ -1,6 +1,16 @@
 include = ["signoff/puc.limits.toml", "signoff/puc_block.toml"]
 design = "design.json"
 
+# the 1.125 GHz grade of the one layout; signoff/puc_1200.toml signs off the same database at
+# 1.2 GHz, and constraints/grades.tsv gives both grades' periods and derived bounds
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [vars]
 final_odb = "build/flow/results/asap7/puc/closure/7_eco.odb"
 final_gds = "build/flow/results/asap7/puc/closure/7_eco.gds"
@@ -64,5 +74,18 @@ says = "cout_valid x"
 [[fault]]
 name = "correction_rounding"
 patch = "tests/faults/correction_rounding.patch"
+command = "tb/unit/run.sh"
+says = "FAIL correction_tb"
+
+# the zero test must keep its bit-63 term, or a header with bunch ID 0 and no flags is lost;
+# the bench's zero run and the unit bench both carry such a header
+[[fault]]
+name = "zero_test_no_bit63"
+patch = "tests/faults/zero_test_no_bit63.patch"
+fails = "bench"
+
+[[fault]]
+name = "zero_test_no_bit63_unit"
+patch = "tests/faults/zero_test_no_bit63.patch"
 command = "tb/unit/run.sh"
 says = "FAIL correction_tb"

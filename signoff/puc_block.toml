@@ -1,12 +1,5 @@
-# modes, macros, ports and crossings of the block, shared by the base and its metal-only changes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# macros, ports and crossings of the block, shared by both speed grades; each grade's own
+# file names its mode constraints, from constraints/grades.tsv
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -791,6 +791,25 @@ module puc_tb;
     finish_phase();
   endtask
 
+  task automatic run_zero();
+    load_setup();
+    wait_ready();
+    start_phase(0);
+    finish_phase();
+    core_reset(12);
+
+    // during the output of an event whose pipeline holds zero clusters
+    wait_ready();
+    start_phase(1);
+    wait_output(40);
+    interrupt_phase();
+    core_reset_end(12 - 3);
+
+    wait_ready();
+    start_phase(2);
+    finish_phase();
+  endtask
+
   // configuration resets during the transfers of a running phase
   task automatic run_reset_cfg();
     logic [31:0] known;
@@ -980,11 +999,31 @@ module puc_tb;
     finish_phase();
   endtask
 
+  // The cases are read from the tree that holds this file, two levels up, so that a
+  // patched copy of the bench reads its own cases and not those of the project root.
+  function automatic string case_root();
+    string path;
+    int cut;
+    path = `__FILE__;
+    cut = path.len();
+    for (int level = 0; level < 2; level++) begin
+      cut--;
+      while (cut >= 0 && path[cut] != "/") begin
+        cut--;
+      end
+      if (cut < 0) begin
+        return "";
+      end
+    end
+    return path.substr(0, cut);
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
-    run_dir = {"tests/cases/", test_name};
+    run_dir = {case_root(), "tests/cases/", test_name};
+    $display("cases %s", run_dir);
 
     if (test_name == "reset_min") begin
       power_on_reset(CORE_RESET_MIN, CFG_RESET_MIN);
@@ -1010,6 +1049,8 @@ module puc_tb;
       run_reset_cfg();
     end else if (test_name == "reset_min") begin
       run_reset_min();
+    end else if (test_name == "zero") begin
+      run_zero();
     end else begin
       stop($sformatf("unknown run '%s', give +test=NAME", test_name));
     end

@@ -15,6 +15,11 @@ if {[info exists ::env(MODEL_CHECK_DIR)]} {
   set work $::env(MODEL_CHECK_DIR)
 }
 set corner $::env(MODEL_CHECK_CORNER)
+# the grade's functional constraints (constraints/grades.tsv); the models are the same for both
+set sdc_file constraints/func.sdc
+if {[info exists ::env(MODEL_CHECK_SDC)]} {
+  set sdc_file $::env(MODEL_CHECK_SDC)
+}
 file mkdir $work
 
 # libraries of the corner
@@ -35,7 +40,7 @@ read_db $results/$stem.odb
 # and the clocks are then propagated inside. The port drivers are left out of the SDC and
 # put back on the data inputs only, so that the clock pins stay ideal as in the model.
 set ::hand_off_view 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -63,7 +68,7 @@ foreach port [get_ports *] {
   }
 }
 set table [open $work/flat_$corner.txt w]
-puts $table "# $results/$stem.odb, $results/$stem.spef, constraints/func.sdc, $tag"
+puts $table "# $results/$stem.odb, $results/$stem.spef, $sdc_file, $tag"
 puts $table [join [lsort -index 0 $rows] "\n"]
 close $table
 puts "model_check $corner: flat timing of [llength $rows] ports written to $work/flat_$corner.txt"

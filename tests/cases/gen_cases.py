@@ -592,8 +592,125 @@ def run_random():
     return run
 
 
+# ring 9 holds 25 in every bin and its reciprocal is one quarter, so its density is 25
+# (6.25), and area code 40 is 256 (16.0); energy 100 there is corrected to exactly zero
+ZERO_RING = 9
+ZERO_CODE = 40
+ZERO_ENERGY = 100
+
+
+def zero_ring_deposits():
+    return [deposit_flit(ZERO_RING, phi, 25) for phi in range(16)]
+
+
+def zero_cluster(rng, kind):
+    group = rng.randrange(GROUPS)
+    if kind == "exact":
+        return cluster_flit(group, ZERO_RING, ZERO_CODE, ZERO_ENERGY, rng.getrandbits(34))
+    if kind == "clamped":
+        return cluster_flit(group, ZERO_RING, ZERO_CODE, rng.randrange(ZERO_ENERGY),
+                            rng.getrandbits(34))
+    return cluster_flit(group, rng.randrange(RINGS), rng.randrange(64), 0, rng.getrandbits(34))
+
+
+def zero_clusters(rng, count):
+    return [zero_cluster(rng, rng.choice(("exact", "clamped", "empty"))) for _ in range(count)]
+
+
+def zero_deposits(rng, rings):
+    return [filled_event(rng, rings, 0, 3000) + zero_ring_deposits() for _ in range(GROUPS)]
+
+
+def zero_event(phase, ident, deposits, clusters, cluster_gap=0):
+    add_event(phase, [ident] * GROUPS, deposits, clusters, ident, cluster_gap=cluster_gap)
+
+
+def run_zero():
+    run = Run("zero", 111)
+    run.random_tables()
+    run.set_table(model.RECIPROCAL_BASE + ZERO_RING, 0x4000)
+    run.set_table(model.AREA_BASE + ZERO_CODE, 256)
+    rng = run.rng
+    rings = [2, 17, 26]
+
+    # phase 0: event 2 has bunch ID 0
+    phase = Phase()
+    ident = lambda event: bunch_id(4096 - 2 * model.EVENT_SPACING, event)
+
+    # event 0: a zero cluster first, the exact subtrahend beside its neighbours, a
+    # corrected energy of each single bit, and a zero cluster whose other fields are all ones
+    clusters = [zero_cluster(rng, "exact")]
+    clusters += random_clusters(rng, 10, rings=rings)
+    for energy in (ZERO_ENERGY - 1, ZERO_ENERGY, ZERO_ENERGY + 1):
+        clusters.append(cluster_flit(1, ZERO_RING, ZERO_CODE, energy, rng.getrandbits(34)))
+    for bit in range(16):
+        clusters.append(cluster_flit(bit % GROUPS, ZERO_RING, ZERO_CODE, ZERO_ENERGY + (1 << bit),
+                                     rng.getrandbits(34)))
+        clusters.append(zero_cluster(rng, "exact"))
+    clusters.append(cluster_flit(3, ZERO_RING, ZERO_CODE, ZERO_ENERGY, 0x3FFFFFFFF))
+    clusters += random_clusters(rng, 10, rings=rings)
+    zero_event(phase, ident(0), zero_deposits(rng, rings), clusters)
+
+    # event 1: every cluster corrects to zero, so its header goes alone, and the next
+    # cluster header follows the last one back to back
+    clusters = [zero_cluster(rng, kind) for kind in ("exact", "clamped", "empty") for _ in range(4)]
+    rng.shuffle(clusters)
+    zero_event(phase, ident(1), zero_deposits(rng, rings), clusters)
+
+    # event 2: bunch ID 0 and no flags, so the header's low 16 bits are zero too
+    clusters = zero_clusters(rng, 3) + random_clusters(rng, 6, rings=rings) + zero_clusters(rng, 3)
+    zero_event(phase, ident(2), zero_deposits(rng, rings), clusters)
+
+    # event 3: clusters sent, then a zero cluster last with the next header back to back
+    clusters = random_clusters(rng, 12, rings=rings) + [zero_cluster(rng, "exact")]
+    zero_event(phase, ident(3), zero_deposits(rng, rings), clusters)
+
+    # event 4: 300 clusters with every other one zero, so the overflow count still
+    # takes the 44 past the buffer
+    clusters = []
+    for index in range(300):
+        if index % 2:
+            clusters.append(zero_cluster(rng, rng.choice(("exact", "clamped", "empty"))))
+        else:
+            clusters += random_clusters(rng, 1, rings=rings)
+    zero_event(phase, ident(4), zero_deposits(rng, rings), clusters)
+
+    # event 5: one zero cluster only
+    zero_event(phase, ident(5), zero_deposits(rng, rings), [zero_cluster(rng, "exact")])
+    trailing_headers(phase, [ident(6)] * GROUPS, ident(6))
+    run.phases.append(phase)
+
+    # phase 1: the bench resets the core during the output of event 0, two clusters in
+    # three of which are zero, so the pipeline holds zero clusters at the reset
+    phase = Phase(interrupted=True)
+    for event in range(3):
+        clusters = []
+        for index in range(256):
+            if index % 3 == 2:
+                clusters += random_clusters(rng, 1, rings=rings)
+            else:
+                clusters.append(zero_cluster(rng, rng.choice(("exact", "clamped", "empty"))))
+        zero_event(phase, bunch_id(700, event), zero_deposits(rng, rings), clusters)
+    trailing_headers(phase, [bunch_id(700, 3)] * GROUPS, bunch_id(700, 3))
+    run.phases.append(phase)
+
+    # phase 2: after the reset, a zero cluster first, then bunch ID 0 with every
+    # cluster zero, so that event gives 0x8000000000000000 alone
+    phase = Phase()
+    ident = lambda event: bunch_id(4096 - model.EVENT_SPACING, event)
+    clusters = [zero_cluster(rng, "exact")] + random_clusters(rng, 20, rings=rings)
+    clusters += zero_clusters(rng, 5)
+    zero_event(phase, ident(0), zero_deposits(rng, rings), clusters)
+    zero_event(phase, ident(1), zero_deposits(rng, rings), zero_clusters(rng, 8))
+    zero_event(phase, ident(2), zero_deposits(rng, rings), random_clusters(rng, 20, rings=rings))
+    trailing_headers(phase, [ident(3)] * GROUPS, ident(3))
+    run.phases.append(phase)
+    return run
+
+
 RUNS = (run_single_bin, run_alternating, run_workload, run_directed, run_realign,
-        run_reset_core, run_reset_cfg, run_reset_min, run_registers, run_random)
+        run_reset_core, run_reset_cfg, run_reset_min, run_registers, run_random,
+        run_zero)
 
 
 # expected results
