@@ -1,4 +1,4 @@
-# Timing of a database against the constraints in $CHECK_SDC_DIR, both modes at both
+# Timing of a database against the constraints CHECK_FUNC_SDC and CHECK_SHIFT_SDC, both modes at both
 # corners, for the ECO hold test. Fails (exit 1) where any endpoint misses setup, where an
 # endpoint misses hold that the file CHECK_LEFT (one pin a line; empty or missing for none)
 # does not list, where a hold cell of the ECO stands unplaced or with an unrouted net, or
@@ -20,8 +20,8 @@ foreach {corner tag} {slow SS fast FF} {
 }
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
-set ::env(PUC_SDC) $::env(CHECK_SDC_DIR)/func.sdc
-set ::env(PUC_SHIFT_SDC) $::env(CHECK_SDC_DIR)/shift.sdc
+set ::env(PUC_SDC) $::env(CHECK_FUNC_SDC)
+set ::env(PUC_SHIFT_SDC) $::env(CHECK_SHIFT_SDC)
 source $::env(FLOW_DIR)/modes.tcl
 read_spef $::env(CHECK_SPEF)
 

@@ -36,17 +36,22 @@ done
 rm -rf "$work"
 mkdir -p "$work/results" "$work/constraints"
 cp "$results/6_final.odb" "$results/6_final.spef" "$work/results/"
-for mode in func shift; do
-  if ! grep -q '^set_clock_uncertainty -hold 8 \[all_clocks\]$' "$root/constraints/$mode.sdc"; then
-    echo "eco-hold-test: FAIL, constraints/$mode.sdc has no hold uncertainty of 8 to raise"
+# the flow's constraints, those of the 1.2 GHz grade, which the ECO stage reads by the same
+# relative names in the scratch folder
+func_sdc=${PUC_FLOW_SDC:-constraints/func_1200.sdc}
+shift_sdc=${PUC_FLOW_SHIFT_SDC:-constraints/shift_1200.sdc}
+for sdc in "$func_sdc" "$shift_sdc"; do
+  if ! grep -q '^set_clock_uncertainty -hold 8 \[all_clocks\]$' "$root/$sdc"; then
+    echo "eco-hold-test: FAIL, $sdc has no hold uncertainty of 8 to raise"
     exit 1
   fi
   sed "s/^set_clock_uncertainty -hold 8 \[all_clocks\]$/set_clock_uncertainty -hold $raise [all_clocks]/" \
-    "$root/constraints/$mode.sdc" > "$work/constraints/$mode.sdc"
+    "$root/$sdc" > "$work/$sdc"
 done
+export PUC_FLOW_SDC=$func_sdc PUC_FLOW_SHIFT_SDC=$shift_sdc
 
 check() {  # database spef expected-cells log
-  CHECK_ODB=$1 CHECK_SPEF=$2 CHECK_HOLD_CELLS=$3 CHECK_SDC_DIR=$work/constraints \
+  CHECK_ODB=$1 CHECK_SPEF=$2 CHECK_HOLD_CELLS=$3 CHECK_FUNC_SDC=$work/$func_sdc CHECK_SHIFT_SDC=$work/$shift_sdc \
     FLOW_HOME=$FLOW_HOME FLOW_DIR=$root/flow \
     openroad -no_init -threads 4 -exit "$root/tests/eco_hold/check.tcl" > "$4" 2>&1
 }
