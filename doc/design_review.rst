@@ -164,7 +164,8 @@ and the plan fixed. The fourth was tried on the sign-off command and not reprodu
        cluster flits alone.
      - ECO 1 bench run ``zero`` (an event of zero clusters, a zero cluster last before a header,
        a subtrahend equal to the energy, a header with bunch ID 0, a core reset with zero
-       clusters in flight); the ``zero_test_no_bit63`` fault of ``signoff/puc_eco1.toml``
+       clusters in flight); the ``zero_test_no_bit63`` fault, in ``signoff/puc_eco1.toml``
+       for 1.3 and in ``signoff/puc.toml`` from 1.4
    * - R17
      - ``signoff/puc_eco1.toml`` includes ``signoff/puc.limits.toml``, not a locked file of its own
        name, so the lock check would fail on every ECO run.
@@ -173,5 +174,51 @@ and the plan fixed. The fourth was tried on the sign-off command and not reprodu
        file, with no note, and passes one that includes an unlocked copy with the note that its
        limits are its own. ``scripts/lock_note.py`` fails a run with that note, and was seen to
        fail on a configuration that includes an unlocked copy.
-     - ``make function-eco1`` in CI and ``make signoff``, lock check without the note
+     - ``make function-eco1`` in CI and ``make signoff`` for 1.3; from 1.4 the same for
+       ``signoff/puc_1200.toml`` (``make function-1200``)
 
+   * - R18
+     - The plan led with a deposit input as the worst path. The worst path of 1.3 is inside the
+       sort, ``u_readout.ring_bins[111]`` to ``u_ring_sort.g_layer[2].layer_output[86]``, +24.9 ps
+       at 889 ps, so about -31 ps at 833 ps. Its three compare-exchange layers take about 750 ps,
+       and the levers named first would not reach it. "Within 56 ps of the worst" was meant as
+       paths under +56 ps.
+     - serious
+     - The sort is cut into five stages of two layers, one ring a cycle, the densities one cycle
+       later. Paths under +66 ps at 889 ps are counted by class in the first placed trial.
+     - placed trials ``trial-0`` and ``trial-1`` (``runs/trial_1200.rst``); sign-off of
+       ``puc_1200``
+   * - R19
+     - Port budgets scaled with the period (375, 333 and 417 ps) would ask the neighbours for
+       25 ps that the same silicon cannot give, so the grade would not drop in without retiming
+       them.
+     - serious
+     - The port budgets stay at 400, 355 and 445 ps and 2.0 ns in both grades, as the locked
+       limits of both give them.
+     - sign-off of ``puc_1200`` with the locked limits; model check under both grades
+   * - R20
+     - One design description for both configurations passes 0.889 ns to the bench and the power
+       check, so ``puc_1200`` fails power by 6.7%. The shared block file fixed mode ``func`` to one
+       constraint file, and included files cannot override each other.
+     - serious
+     - ``design.json`` and ``design_1200.json``, and each configuration names its own modes, all
+       written by ``constraints/gen_grades.py`` from ``constraints/grades.tsv`` and the templates.
+     - sign-off of both configurations on the same database; ``make grades`` in CI
+   * - R21
+     - One set of views with constraints and reports at 889 ps would make a chip at 1.2 GHz time
+       its interface against the wrong period.
+     - serious
+     - One GDS, netlist, abstract, SPEF and Liberty pair, with a constraint set and timing
+       reports for each grade (``build/views`` and ``build/views/puc_1200``).
+     - ``make views views-1200``; ``make model-check`` and ``make model-check-1200``
+   * - R22
+     - Minor: the bit-63 faults left with the ECO configuration; the constraints justified 889 ps
+       bounds on the reset pin and the register-port crossings as one core period, which is
+       false at 833 ps; the correction latency is 6 cycles, not 5; ECO 1 was made on the 1.3 base
+       layers; the bank write-data pins come near ``forwarding_read``.
+     - minor
+     - The faults are in ``signoff/puc.toml`` against ``rtl/correction.sv`` and the ``zero`` run is
+       in the bench. The one-period bounds come from the grade's row of ``constraints/grades.tsv``.
+       The write-data class is named in the placed trial (``bank_write``).
+     - ``signoff/puc.toml`` faults ``zero_test_no_bit63`` and ``zero_test_no_bit63_unit``; the
+       placed trials by class
