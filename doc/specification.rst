@@ -9,7 +9,8 @@ the calorimeter deposits of one event into a map of 32 rings by ``PHI_COLUMNS`` 
 four layer groups, takes the median of every ring, turns it into an energy density, and
 subtracts the density times each cluster's footprint area from the cluster energy. One
 time-multiplexed event arrives every 18 bunch crossings, which is 506 cycles of the
-1.125 GHz core clock.
+1.125 GHz core clock. From release 1.4 the same layout is also signed off as a faster speed
+grade at 1.2 GHz (section Speed grades).
 
 The block is implemented flat in ASAP7 as one level named ``puc``, with ten SRAM macros.
 What is seen at the ports and registers is specified in the interface document
@@ -19,8 +20,8 @@ power and budgets.
 =========================================  ===========================================================
 Item                                       Name or value
 =========================================  ===========================================================
-level, top module, sign-off configuration  ``puc``, ``signoff/puc.toml``
-core clock and reset                       ``clk`` (889 ps), ``rst_n`` (active low)
+level, top module, sign-off configuration  ``puc``, ``signoff/puc.toml``; grade at 1.2 GHz ``puc_1200``, ``signoff/puc_1200.toml``
+core clock and reset                       ``clk`` (889 ps, 833 ps in the 1.2 GHz grade), ``rst_n`` (active low)
 configuration clock and reset              ``cfg_clk`` (5.0 ns, asynchronous), ``cfg_rst_n`` (active low)
 internal resets                            ``core_reset`` on ``clk``, ``cfg_reset`` on ``cfg_clk`` (active high)
 modes                                      ``func``, and ``shift`` with both clocks at 10 ns
@@ -59,7 +60,7 @@ Unit                    Instances  Function                                     
 ``ingest``              4          4-entry input queue, header parse, bin check                  1
 ``accumulate``          4          saturating read-modify-write, forwarding, bank clearing       2
 ``readout``             1          reads and clears the idle banks, gathers one ring a cycle     5
-``ring_sort``           1          16-input odd-even merge sort, three layers a stage            4
+``ring_sort``           1          16-input odd-even merge sort, two layers a stage              5
 ``density``             1          median, times reciprocal, saturate, 128 x 14 flop table       4
 ``cluster_buffer``      1          ping-pong pair of 256 x 64 single-port RAMs                   1
 ``correction``          1          lookups, multiply, round half up, subtract, clamp at zero     5
@@ -133,8 +134,8 @@ drives 65,535 onto the unused sort inputs, so the used values stay at the bottom
 sorted order.
 
 ``ring_sort`` is a 16-input Batcher odd-even merge sort of 63 compare-exchange elements in
-10 layers. It is cut into four pipeline stages of three, three, three and one layers and
-carries the group, ring and last-ring flag beside the data. The output is in ascending
+10 layers. From release 1.4 it is cut into five pipeline stages of two layers each (four
+stages of three, three, three and one layers before), and carries the group, ring and last-ring flag beside the data. The output is in ascending
 order.
 
 Density
@@ -403,7 +404,7 @@ constants                     tie-low, tie-high                    ``TIELOx1``, 
 All masters are LVT. The library has no multiplexer, so the AO22 with one of the group's
 inverters on the select serves as one. The four-input gates exist only as ``xp25`` and
 ``xp75``, and the stronger one is taken. ECO 1 (section RTL change log) is the first worked
-case. Its zero test of a cluster flit is cout_valid_q AND (bit 63 OR any of bits 15 to 0),
+case, made in metal on the 1.3 base layers and in the RTL from 1.4. Its zero test of a cluster flit is cout_valid_q AND (bit 63 OR any of bits 15 to 0),
 seven gates: four NOR4 on the energy bits, a NAND4 of their outputs, an OR2 with bit 63 and
 an AND2 with the registered valid. Since a group holds one NOR4, ECO 1 takes cells from four
 groups, which is why the groups are densest beside the output stage.
@@ -522,7 +523,9 @@ Timing budgets
 ==============
 
 Setup is checked at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. Cells are LVT, with
-SLVT allowed on up to 28% of cells. The budgets start from the 889 ps period and take off the
+SLVT allowed on up to 28% of cells. The budgets below start from the 889 ps period of the
+1.125 GHz grade; at 833 ps (1.2 GHz) every register and port path has 56 ps less, and the
+layout is closed there (section Speed grades). The budgets take off the
 27 ps setup uncertainty, 5% of the data path for OCV, and 5% of the clock path below the
 common point on each side. A flop is taken at 65 ps clock to output and 25 ps setup.
 
@@ -542,10 +545,11 @@ common point on each side. A flop is taken at 65 ps clock to output and 25 ps se
      - about 300 ps of logic with clock to output, plus 15 ps OCV, 25 ps setup and 27 ps
        uncertainty. Launch and capture share one clock pin, so clock OCV cancels.
      - about 520 ps
-   * - sort stage of three layers
-     - 3 x 140 ps and about 100 ps of wire, 520 ps, plus 26 ps OCV, 90 ps flop overhead,
-       27 ps uncertainty and 10 ps clock OCV (673 ps)
-     - about 215 ps
+   * - sort stage of two layers
+     - planned at 3 x 140 ps a stage (about 215 ps of slack); release 1.3 measured about
+       250 ps a layer with its wire, so a stage of three took about 750 ps. Two layers,
+       about 500 ps, plus 25 ps OCV, 90 ps flop overhead, 27 ps uncertainty and 10 ps clock OCV
+     - about 240 ps at 889 ps, 185 ps at 833 ps
    * - deposit and cluster inputs
      - 889 ps minus 400 ps (deposits) or 355 ps (clusters) outside, 27 ps uncertainty,
        up to 40 ps of early clock against the mean arrival, and setup, to a register
@@ -701,6 +705,45 @@ Release 1.3 adds 47 spare groups of 17 cells, 799 cells and 88 um2 (section Spar
 Run ``clean-17`` placed 44,106 cells, of them 799 spares, 1.81%, against the 1% to 2% that
 the spares must make up.
 
+Speed grades
+============
+
+From release 1.4 one layout is signed off in two speed grades. It is closed at 1.2 GHz, and
+the same routed database is signed off at 1.125 GHz by ``signoff/puc.toml`` and at 1.2 GHz
+by ``signoff/puc_1200.toml``, each including its own locked limits. The clock tree, the hold
+repair and the ECO stage run once, under the 1.2 GHz constraints, and hold does not depend
+on the period, so the hold figures are the same in both grades.
+
+``constraints/grades.tsv`` holds one row a grade: its level, design description, ``clk``
+period and the bound that the constraints give as one core period (the reset pin and the
+register-port crossings). ``constraints/gen_grades.py`` writes each grade's ``func`` and
+``shift`` constraints from ``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``, and
+``design_1200.json`` from ``design.json``, so the two constraint sets differ only in these
+figures; ``make grades`` fails when a committed file differs from its output.
+
+======================================  ==================  ==================
+Budget                                  1.125 GHz (``puc``)  1.2 GHz (``puc_1200``)
+======================================  ==================  ==================
+``clk`` period                          889 ps              833 ps
+setup and hold uncertainty              27 and 8 ps         27 and 8 ps
+deposits, in and out                    400 ps              400 ps
+clusters in, in and out                 355 ps              355 ps
+corrected clusters, out                 445 ps              445 ps
+register port on ``cfg_clk`` at 5.0 ns  2.0 ns              2.0 ns
+reset pin and register-port bounds      889 ps              833 ps
+scan shift, both clocks                 10 ns               10 ns
+SRAM power added per instance           1.5 and 2.0 mW      1.6 and 2.13 mW
+power at SS on the workload             below 29.41 mW      at most 31.39 mW
+setup slack at SS                       at least +20 ps     at least +10 ps
+======================================  ==================  ==================
+
+The port budgets stay in picoseconds, because the logic beside the block takes the same
+time on the same silicon in either grade, so the faster grade drops into the chip without
+retiming its neighbours. Every register and port path therefore has 56 ps less at 1.2 GHz.
+The added SRAM power scales with the access rate. Events still arrive every 18 bunch
+crossings, 540 cycles at 1.2 GHz, and the bench keeps its workload of one event every 506
+cycles, the harder case for stalls and power.
+
 Targets
 =======
 
@@ -709,7 +752,8 @@ The targets hold at SS, 0.63 V, 100 C with OCV, and hold is also met at FF.
 =====================================  ===============================================================
 Target                                 Value
 =====================================  ===============================================================
-core clock                             1.125 GHz (889 ps)
+core clock                             1.125 GHz (889 ps), and 1.2 GHz (833 ps) for the faster grade of the same
+                                       layout, from release 1.4
 configuration clock                    200 MHz (5.0 ns)
 scan shift                             100 MHz
 modes                                  functional and scan shift, with full scan and clock gating
@@ -729,15 +773,18 @@ placed cells                           at most 51,000 from release 1.1 (55,499 i
                                        before the first synthesis
 hold delay cells and buffers           at most half of release 1.0's 7,476, from release 1.1
 setup and hold margins                 at least +20 ps of setup at SS in ``func`` and +5 ps of hold at
-                                       FF in both modes, the hold also before the ECO stage, from 1.1
-power at SS, workload                  below release 1.0's 29.4 mW, from release 1.1
+                                       FF in both modes, the hold also before the ECO stage, from 1.1;
+                                       at 1.2 GHz at least +10 ps of setup on the same database
+power at SS, workload                  below release 1.0's 29.4 mW, from release 1.1; at 1.2 GHz at most
+                                       31.39 mW (1.0's energy per cycle), with 1.6 and 2.13 mW per macro
 spare cells                            1% to 2% of placed cells, every logic cell within about 20 um
                                        of a group, from release 1.3
-metal-only change (ECO 1)              no cell added, removed, moved or resized, pins, outline and
+metal-only change (ECO 1, 1.3)         no cell added, removed, moved or resized, pins, outline and
                                        clock tree unchanged, the abstract equal to the base's
 =====================================  ===============================================================
 
-The sign-off configuration includes the locked limits of this specification: the clocks and
+Each sign-off configuration includes the locked limits of its grade (they differ only in
+the period and the SRAM power adders): the clocks and
 their uncertainties, the port budgets, the routing and supply layers, the static IR-drop
 limit, the SRAM power adders, a ceiling of 94,000 cells and two goals, no input stall in the
 workload run and a die of at most 20,250 um2. The die goal is the 173.27 um by 116.85 um die
@@ -771,9 +818,20 @@ Release  Commit       Change and reason
                       the table's write, so the entry gates are clocked only in write
                       cycles
 1.3      none         base: RTL of 1.2, with spare groups added in the layout
-1.3      ECO 1        ``eco/eco1_rtl.patch``: ``cout_valid`` is low for a cluster flit whose
-                      corrected energy is zero, as a metal-only change on the base
+1.3      ECO 1        ``eco/eco1_rtl.patch`` (at commit ``8f6a2b5``): ``cout_valid`` is low
+                      for a cluster flit whose corrected energy is zero, as a metal-only
+                      change on the base
+1.4      ``6b21132``  ECO 1 in ``rtl/correction.sv``, with the model, testbench and cases:
+                      the metal-only change of 1.3 is now in the base layers
+1.4      ``9c2751a``  the sort at two compare-exchange layers a stage, five stages instead
+                      of four, for the 833 ps period of the 1.2 GHz grade
 =======  ===========  ====================================================================
+
+The reason for the 1.4 sort change is the first placed trial at 833 ps (``runs/trial_1200.rst``):
+the sort's stages of three layers missed by up to 20.7 ps on 164 endpoints. At two layers a
+stage the second trial had no failing endpoint at placement. The densities are ready one
+cycle later, well before the event's clusters need them, and the locked testbench passes
+unchanged.
 
 The reason for the 1.1 change is in two reports of release 1.0. The size report of
 ``make synth-units`` gave the density unit 18,844 cells and the correction unit 7,105,
@@ -782,8 +840,11 @@ most of them load multiplexers on the 2,944 table bits, and the power report of 
 writes of an event, though one entry changes. The 1.0 and 1.1 table units are compared in
 ``tests/table_compare`` by proof and by simulation.
 
-ECO 1 is kept as a patch in ``eco/`` with its model, testbench and case changes, so that
-``rtl/`` still builds the base. Its reason is the output link: a cluster whose corrected
+In release 1.3, ECO 1 was kept as a patch in ``eco/`` with its model, testbench and case
+changes, so that ``rtl/`` still built the base. From 1.4 the RTL, model, testbench and cases
+carry it, so that the next full-layer build describes the part that ships, and the patch,
+its configuration and its make targets are gone; release 1.3 rebuilds from its commit. Its
+reason is the output link: a cluster whose corrected
 energy is zero carries no energy for the trigger, yet takes a cycle of the link and of the
 sink's input, so it is dropped at the source. The test is
 made after the output register, on the registered flit, so that the counters, the cluster
@@ -822,13 +883,14 @@ Run (``+test=``)     Content
                      and a core reset in each cycle of a register transfer
 ``registers``        register map, table write and readback, counters
 ``random``           random stalls and traffic (``+seed=N``)
+``zero``             clusters corrected to zero (ECO 1), described below
 ===================  ==========================================================================
 
-ECO 1's copy of the testbench (``eco/eco1_bench.patch``) adds the run ``zero``: an event
+The run ``zero``, from ECO 1 (in the testbench from release 1.4), holds an event
 whose clusters all correct to zero, a zero cluster last in an event with the next header
 back to back, a subtrahend exactly equal to the energy (energy 100, area 256, density 25), a
 header with bunch ID 0 and no flags, and a core reset in mid-event with zero clusters in the
-pipeline. Its model and cases leave out every cluster flit corrected to zero.
+pipeline. The model and cases leave out every cluster flit corrected to zero.
 
 The workload run gives the activity for power analysis. Sign-off runs the testbench on RTL
 and netlists. The project's own scripts cover the scan shift through every chain
