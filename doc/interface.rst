@@ -10,6 +10,8 @@ ID, and the block uses those IDs to keep the five streams aligned.
 Ports
 =====
 
+The ``clk`` period is 889 ps in the 1.125 GHz grade and 833 ps in the 1.2 GHz grade, one
+layout signed off in both from release 1.4; every budget below is the same in both grades.
 Input budgets are the delay outside the block after the clock edge, and output budgets
 the time that the receiver needs before the next edge. Both count from the mean clock
 arrival at the block's registers, and the minimum delay is 0. Every input is driven by a
@@ -18,7 +20,7 @@ arrival at the block's registers, and the minimum delay is 0. Every input is dri
 ==================  =====  =====  ===========  =================  ===============
 Port                Dir    Width  Clock        Edge               Budget
 ==================  =====  =====  ===========  =================  ===============
-``clk``             in     1                   southwest corner   889 ps period
+``clk``             in     1                   southwest corner   889 ps, or 833 ps
 ``rst_n``           in     1      (async)      south              see Resets
 ``cfg_clk``         in     1                   south              5.0 ns period
 ``cfg_rst_n``       in     1      (async)      south              see Resets
@@ -226,19 +228,18 @@ and reported by bit 13 of its event's header. It never stalls ``cin``.
 must take a flit in every cycle in which ``cout_valid`` is high. The sink must not rely on
 the flits of one event being in consecutive cycles.
 
-Release 1.3 comes in two versions with the same ports, pins and timing budgets. The base
-sends every flit above, as 1.2 does. ECO 1 does not send a cluster flit whose corrected
-energy is zero.
+A cluster flit whose corrected energy is zero is not sent. Release 1.3 made that change
+(ECO 1) in metal on its base layers; from release 1.4 the base layers carry it.
 
-===========================================  ==================  ==================
-Output flit                                  base                ECO 1
-===========================================  ==================  ==================
+===========================================  ==================  ==========================
+Output flit                                  1.2 and 1.3 base    1.3 ECO 1, and 1.4
+===========================================  ==================  ==========================
 header, any bunch ID and flags               sent                sent
 cluster, corrected energy 1 or more          sent                sent
 cluster, corrected energy 0                  sent                not sent
-===========================================  ==================  ==================
+===========================================  ==================  ==========================
 
-In ECO 1 ``cout_valid`` stays low in the cycle in which such a cluster would have been sent,
+``cout_valid`` stays low in the cycle in which such a cluster would have been sent,
 and ``cout_data`` still shows the flit there. The test is made on cluster flits alone (bit 63
 low), because a header with bunch ID 0 and no flags also has [15:0] at zero. An event whose
 clusters all correct to zero therefore sends its header alone, and the next event's header
