@@ -18,6 +18,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # grades (constraints/grades.tsv); these name them for every stage and script of the flow
 export PUC_FLOW_SDC = constraints/func_1200.sdc
 export PUC_FLOW_SHIFT_SDC = constraints/shift_1200.sdc
+# the ECO stage swaps thresholds on paths under the 1.2 GHz grade's setup target of +10 ps,
+# plus 5 ps for the ECO session's own timing, which read 1.5 ps more than the extracted
+# database after the swaps in run eco-target-11 (runs/release_1_4.rst)
+export ECO_SETUP_TARGET = 15
 
 RESULTS = build/flow/results/asap7/puc/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/puc/$(FLOW_VARIANT)

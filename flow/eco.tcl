@@ -11,6 +11,12 @@ if {$round > 0} {
   set start 7_eco
 }
 set_thread_count 8
+# setup under this slack (ps) takes threshold swaps: the 1.2 GHz grade's target of +10 ps
+# with a margin (ECO_SETUP_TARGET in the Makefile); a setup miss is under it too
+set setup_target 1
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup_target $::env(ECO_SETUP_TARGET)
+}
 
 # libraries of both corners
 suppress_message STA 1212
@@ -40,17 +46,18 @@ set block [ord::get_db_block]
 read_spef $results/$start.spef
 
 # leakage recovery, ahead of the search for violations, which then sees its swaps; the guard
-# leaves 5 ps over the release's setup target of 20 ps
+# of 25 ps leaves 15 ps over the 1.2 GHz grade's setup target of +10 ps (5 ps over the 20 ps
+# of the 1.125 GHz grade before release 1.4)
 source $::env(FLOW_DIR)/power.tcl
 set leakage_swaps {}
 if {$round == 0} {
   set leakage_swaps [recover_leakage 25 200 250]
 }
 
-# violating endpoints of the routed database, in both modes and at both corners
-proc violations {delay} {
+# endpoints of the routed database under a slack (ps), in both modes and at both corners
+proc violations {delay slack_max} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack_max -group_path_count 100000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_full_name [$path_end pin]]
     set slack [expr {[$path_end slack] * 1e12}]
@@ -66,13 +73,13 @@ set hold {}
 set setup {}
 foreach mode {func shift} {
   read_mode $mode
-  dict for {pin slack} [violations min] {
+  dict for {pin slack} [violations min 0] {
     lappend lines [format "hold  %-5s %8.1f ps  %s" $mode $slack $pin]
     if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} {
       dict set hold $pin $slack
     }
   }
-  dict for {pin slack} [violations max] {
+  dict for {pin slack} [violations max $setup_target] {
     lappend lines [format "setup %-5s %8.1f ps  %s" $mode $slack $pin]
     dict set setup $pin $slack
   }
@@ -83,7 +90,7 @@ set channel [open $record [expr {$round == 0 ? "w" : "a"}]]
 puts $channel "eco round $round on $results/$start.odb with its SPEF, both corners"
 puts $channel "[llength $leakage_swaps] cells from SLVT back to LVT for leakage, no wire changed"
 if {[llength $lines] == 0} {
-  puts $channel "no endpoint misses setup or hold in func or shift; the database is written unchanged"
+  puts $channel "no endpoint misses hold or is under $setup_target ps of setup in func or shift; the database is written unchanged"
 } else {
   puts $channel [join $lines "\n"]
 }
@@ -108,10 +115,10 @@ if {[llength $lines]} {
   if {[dict size $hold]} {
     remove_fillers
   }
-  # setup misses take threshold swaps only, which keep every cell's footprint; they go first,
-  # so that the delay cells are timed with the swaps in
+  # setup under the target takes threshold swaps only, which keep every cell's footprint; they
+  # go first, so that the delay cells are timed with the swaps in
   if {[dict size $setup]} {
-    repair_timing -setup -setup_margin 1 -sequence vt_swap -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $setup_target -sequence vt_swap -match_cell_footprint -verbose
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
