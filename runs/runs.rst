@@ -196,6 +196,23 @@ eco1-fail-17            ECO 1, one round, hold  +24.9      0          -9.2      
                         FAIL as intended
 eco1-cross-17           crossed benches on      -          -          -          -            -       9 and 10 runs fail,
                         clean-17, PASS                                                                as expected
+trial-0                 placement at 833 ps,    -23.5      -5,298     -3.2       0            -       43,109, 9,725 um2;
+                        1.3 RTL with ECO 1                                                            SLVT 8.8%
+trial-1                 placement at 833 ps,    +12.9      0          -3.6       0            -       40,799, 9,564 um2;
+                        sort at two layers a                                                          SLVT 10.1%
+                        stage
+clean-18                make signoff at         +8.1 at    0          +6.7       0            0       42,876 cells, 782
+                        9c2751a, PASS (puc and  833 ps,                                               spares; 28.76 and
+                        puc_1200)               +64.1 at                                              30.19 mW
+                                                889 ps
+pre-eco-18              sign-off's slack on     +55.5 at   0          +6.7       -            -       before the ECO
+                        the routed database     889 ps,                                               stage; puc_1200
+                        of clean-18, both       -0.5 at                                               fails slack there
+                        grades                  833 ps
+eco-target-11           ECO stage with a setup  +12.4 at   0          0 misses   -            0       3 swaps to SLVT,
+                        target of 11 ps on      833 ps                                                7 nets rerouted
+                        clean-18's routed
+                        database
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
