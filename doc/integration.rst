@@ -6,20 +6,46 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification. This is release 1.3, and every
-figure here comes from its release run clean-17 (commit 8f6a2b5), unless another run is
-named. Release 1.3 has a base and ECO 1, a metal-only change of the base, with the same
-outline, pins, power grid and clock tree. The chip takes ECO 1, whose ``cout_valid`` stays
-low for a cluster flit corrected to zero (interface document, section Corrected-cluster
-output), and its hand-off views. Releases 1.2 (commit 8bd3ead), 1.1 (commit 4b4d73c) and 1.0
-(commit fb9afa0) had other outlines, and the release notes list what changed for the chip.
+document and the internal design in the specification. This is release 1.4, and every
+figure here comes from its release run clean-19 (commit 2017e04), unless another run is
+named. Release 1.4 is one layout in two speed grades: the same database is signed off at
+1.125 GHz (``clk`` at 889 ps, level ``puc``) and at 1.2 GHz (``clk`` at 833 ps, level
+``puc_1200``), so both grades share one set of masks, one abstract and one place in the
+chip's floorplan. ECO 1's function, made in metal in release 1.3, is now in the base layers:
+``cout_valid`` stays low for a cluster flit corrected to zero (interface document, section
+Corrected-cluster output). Releases 1.3 (commit 8f6a2b5), 1.2 (commit 8bd3ead), 1.1 (commit
+4b4d73c) and 1.0 (commit fb9afa0) had other outlines, and the release notes list what
+changed for the chip.
+
+Speed grades
+============
+
+The port budgets are the same in both grades, in picoseconds, so the faster grade drops into
+the chip without retiming the logic beside the block. Each grade has its own constraint set
+and timing reports (section Hand-off views).
+
+======================================  ===================  =====================
+Budget                                  1.125 GHz (``puc``)  1.2 GHz (``puc_1200``)
+======================================  ===================  =====================
+``clk`` period                          889 ps               833 ps
+setup and hold uncertainty              27 and 8 ps          27 and 8 ps
+deposits, in and out                    400 ps               400 ps
+clusters in, in and out                 355 ps               355 ps
+corrected clusters, out                 445 ps               445 ps
+register port on ``cfg_clk`` at 5.0 ns  2.0 ns               2.0 ns
+scan shift, both clocks                 10 ns                10 ns
+SRAM power added per instance           1.5 and 2.0 mW       1.6 and 2.13 mW
+power at SS, workload                   28.76 mW             30.19 mW
+setup margin at SS                      +80.3 ps             +24.3 ps
+hold margin at FF                       +6.7 ps              +6.7 ps
+======================================  ===================  =====================
 
 Outline and pins
 ================
 
-The die is 169.67 um by 114.45 um (19,420 um2), with the core of 165.62 um by 110.16 um
+The die is 169.53 um by 114.36 um (19,387 um2), with the core of 165.46 um by 110.16 um
 (3:2) inside a 2 um margin. It follows from the netlist and the spare cells at 52% starting
-utilization, and is 0.77 um wider and 0.51 um higher than that of 1.2. The abstract ``puc.lef`` is the source for the exact pin
+utilization, and is 0.14 um narrower and 0.09 um lower than that of 1.3. The abstract ``puc.lef`` is the source for the exact pin
 positions, layers and obstructions. The pins sit on the edges that face their neighbours
 in the slice's data flow.
 
@@ -39,7 +65,7 @@ southwest   ``clk``, 0.5 um from the west core edge             M5
 Every output, every data input and every scan input has a ``BUFx2`` of its own within 40 um
 of its pin, so the port's load and drive are those of that buffer. The names, edges and
 layers of the pins are those of 1.0 to 1.2. Their positions along the edges follow the new
-outline, so they come from the 1.3 ``puc.lef``, which is the same for the base and ECO 1. ``clk`` enters the tree's port buffer at its pin,
+outline, so they come from the 1.4 ``puc.lef``, the same for both grades. ``clk`` enters the tree's port buffer at its pin,
 ``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
 directly.
 Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
@@ -68,11 +94,13 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power. The block measured 2.32% (14.6 mV) in clean-17, base and ECO 1 alike. That is the block's share only. The
+Liberty power; at 1.2 GHz the adders are 1.6 and 2.13 mW. The block measured 2.13% (13.4 mV)
+at 1.125 GHz and 2.25% (14.2 mV) at 1.2 GHz in clean-19. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
-typical only, and the power figure (28.79 mW at SS in the workload run) is a static
+typical only, and the power figures (28.76 mW at 1.125 GHz and 30.19 mW at 1.2 GHz, at SS
+in the workload run at each grade's period) are static
 estimate from the testbench's activity.
 
 Clock
@@ -86,13 +114,13 @@ flops, which pass a table gate and an entry gate, on a branch balanced with the 
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  212.2 to 257.7 ps  139.3 to 174.2 ps
-skew over those pins                45.5 ps            34.9 ps
+insertion delay, register and SRAM  206.9 to 252.5 ps  141.1 to 172.8 ps
+skew over those pins                45.6 ps            31.6 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 169.6 to 245.5 ps at SS and 113.2 to 168.0 ps
+models, which leave the driver to the chip, give 164.9 to 240.2 ps at SS and 115.0 to 166.5 ps
 at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
@@ -103,12 +131,11 @@ slice. The port budgets of the SDC count from the mean clock arrival at the regi
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
 
-Hold at FF keeps +7.2 ps beyond the 8 ps clock uncertainty in both modes, and setup at SS
-+24.9 ps beyond 27 ps (sign-off, extracted parasitics, with the specification's port
-budgets), in the base and in ECO 1. The worst setup path is from
-``u_readout.ring_bins[111]`` to ``u_ring_sort.g_layer[2].layer_output[86]``, inside the block.
-In ECO 1 the ``cout_valid`` output keeps +77.6 ps of setup against its 445 ps budget, after
-the zero test's seven gates. These margins are what
+Hold at FF keeps +6.7 ps beyond the 8 ps clock uncertainty in both modes and both grades, and
+setup at SS +80.3 ps at 889 ps and +24.3 ps at 833 ps beyond 27 ps (sign-off, extracted
+parasitics, with the specification's port budgets). The worst setup path of both grades is
+from ``u_correction.s2_area_q[1]`` to ``u_correction.s3_product_q[13]``, inside the block; the
+worst hold path is from ``reg_wdata[9]`` to ``u_register_port.host_wdata_q[9]``. These margins are what
 the chip may spend on interface paths, for example on a difference of clock arrival between
 a slice's ``clk`` pin and its neighbour's.
 
@@ -138,25 +165,27 @@ Scan is full, in 15 chains on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) 
 ``cfg_clk`` (``scan_in[15]`` to ``scan_out[15]``), shifted at 100 MHz with ``scan_mode`` and
 ``scan_en`` high. The chains are stitched after the clock tree, leaf by leaf, so their
 order differs from that of 1.0, and ``puc_scan_chains.json`` gives it. In ``scan_mode`` the internal resets follow the reset pins. The chip ties
-``scan_mode`` and ``scan_en`` low in functional operation. The chains hold 7,007 flops.
+``scan_mode`` and ``scan_en`` low in functional operation. The chains hold 7,224 flops.
 ``puc_scan_chains.json`` gives for each chain its scan-in and scan-out ports, its clock, its
 length, its inversion and its flops in shift order, traced from the final database.
 
-=========  =====================================================
-Mode       Constraints
-=========  =====================================================
-``func``   ``puc_func_slow.sdc``, ``puc_func_fast.sdc``
-``shift``  ``puc_shift_slow.sdc``, ``puc_shift_fast.sdc``, both clocks at 10 ns
-=========  =====================================================
+=========  =====================================================  ==========================================
+Mode       Constraints at 1.125 GHz                               at 1.2 GHz (in ``puc_1200/``)
+=========  =====================================================  ==========================================
+``func``   ``puc_func_slow.sdc``, ``puc_func_fast.sdc``           the same names, ``clk`` at 833 ps
+``shift``  ``puc_shift_slow.sdc``, ``puc_shift_fast.sdc``, both   the same names
+           clocks at 10 ns
+=========  =====================================================  ==========================================
 
 Hand-off views
 ==============
 
-The hand-off views are ECO 1's. ``make views-eco1`` writes every view from ECO 1's final
-database (``8_eco1.odb``, the database that ``signoff/puc_eco1.toml`` judges) into
-``build/views_eco1``, and ``make views`` writes the base's from ``7_eco.odb`` into
-``build/views`` in the same way. ``make signoff`` builds both and checks that their abstracts
-are equal byte for byte. The views are never committed. Every timing view is
+``make views`` writes every view from the final database (``7_eco.odb``, the database that
+both configurations judge) into ``build/views``: one GDS, netlist, abstract and SPEF, and the
+timing models at SS and FF, whose arcs do not depend on the period. Each grade has its own
+constraint set and timing reports: those of 1.125 GHz in ``build/views`` and those of 1.2 GHz,
+written by ``make views-1200`` under the same names, in ``build/views/puc_1200``. ``make signoff``
+builds both. The views are never committed. Every timing view is
 written in an OpenROAD session of its own corner, because a view written with both corners
 loaded does not agree with the block (see the model check below) and can hide hold misses
 at the chip level. They are
@@ -166,7 +195,7 @@ counted into every arc.
 ==============================  ====================================================
 File                            Content
 ==============================  ====================================================
-``puc.gds``                     layout, streamed from ``8_eco1`` (``7_eco`` for the base)
+``puc.gds``                     layout, streamed from ``7_eco``
 ``puc.v``                       netlist, without filler, decap and tap cells
 ``puc.lef``                     abstract, pins and obstructions
 ``puc.spef``                    extracted parasitics of the same database
@@ -175,9 +204,11 @@ File                            Content
 ``puc_fast.lib``,               the same at FF
 ``puc_fast_min.lib``
 ``puc_MODE_CORNER.sdc``         the block's constraints for each mode and corner, with the
-                                port delays against a named reference register
+                                port delays against a named reference register; at
+                                1.2 GHz in ``puc_1200/``
 ``puc_scan_chains.json``        scan chains in shift order
-``puc_MODE_CORNER_timing.rpt``  timing reports: groups, interfaces, clock, slew, load
+``puc_MODE_CORNER_timing.rpt``  timing reports: groups, interfaces, clock, slew, load; at
+                                1.2 GHz in ``puc_1200/``
 ==============================  ====================================================
 
 The timing models carry the block's OCV and clock insertion delay and leave the port
@@ -187,7 +218,9 @@ up to 248 ps late (measured on the views of 1.0).
 
 ``make model-check`` places each model in a small context, with an ideal clock at the
 block's ``clk`` pin and the specification's budgets at its pins, and compares every port's
-setup, hold and clock-to-output with the flat timing of the database at the same corner. It
+setup, hold and clock-to-output with the flat timing of the database at the same corner, and
+``make model-check-1200`` does the same under the 1.2 GHz constraints (worst difference 3.6 ps
+under both in clean-19). It
 allows 5 ps: 1.3 ps of OCV on the load part of the port buffer, 0.1 ps of table
 interpolation and 3.5 ps for the resistance of a port net of up to 5 fF, which a lumped
 Liberty load leaves out. ``make signoff`` runs it. ``make bad-views`` shows it failing on a
@@ -198,12 +231,12 @@ one written with both corners loaded (494 of 684 over at FF, clock-to-output off
 Spare cells and later changes
 =============================
 
-The base layers hold 47 spare groups of 17 cells (specification, section Spare cells), 1.81%
-of the placed cells, every logic cell within 18.55 um of a group. A later functional change
-can be made as ECO 1 was, in the metal and via layers only, and keeps the block's outline,
-pins, abstract and clock tree. Its timing views and its power then change and come with it.
-After ECO 1, 745 spare cells are free. The spare flops are on no scan chain, so the scan
-chain description and the chain lengths are unchanged by them.
+The base layers hold 46 spare groups of 17 cells (specification, section Spare cells), 1.82%
+of the placed cells, every logic cell within 17.37 um of a group, and all 782 spare cells are
+free. A later functional change can be made as ECO 1 was in release 1.3, in the metal and via
+layers only, and keeps the block's outline, pins, abstract and clock tree. Its timing views
+and its power then change and come with it. The spare flops are on no scan chain, so the
+scan chain description and the chain lengths are unchanged by them.
 
 Known limits
 ============
@@ -212,8 +245,7 @@ Known limits
 - The shift-mode reports of OpenSTA reach only the registers outside clock gates, because a
   gate whose test enable is held at 1 passes no clock edge in OpenSTA. Sign-off times every
   register in shift.
-- The model check compares the ``func`` mode only, and leaves out the resets, which the block
+- The model check compares the ``func`` mode only, in each grade, and leaves out the resets, which the block
   bounds by a maximum delay to their synchronizers while the model holds plain setup arcs.
-- DRC is judged on the windows that sign-off draws. The coverage of the seeded draws of
-  release 1.2 is in ``runs/drc_coverage.rst``; for 1.3 only the default draw of each part was
-  run.
+- DRC is judged on the windows that sign-off draws, and on the 1.4 layout also by seeded
+  draws and the project's clip check (``runs/drc_coverage.rst``).
