@@ -2,6 +2,123 @@
 Celestite-PUC releases
 ======================
 
+Release 1.4
+===========
+
+Release 1.4 of ``puc`` replaces release 1.3 (commit ``8f6a2b5``, run ``clean-17``). It is one
+layout in two speed grades: the same routed database is signed off at 1.125 GHz by
+``signoff/puc.toml`` and at 1.2 GHz by ``signoff/puc_1200.toml``, so both grades share one set
+of masks, one abstract and one place in the chip's floorplan. Its function is that of 1.3's
+ECO 1: a cluster flit whose corrected energy is zero is not sent. That change, made in metal
+in 1.3, is now in the RTL, the model, the testbench and the cases, so the RTL again describes
+the part that ships.
+
+Both grades are signed off by run ``clean-19``, one ``make signoff`` in a clean checkout of
+commit ``2017e04``, run to the end in 80 minutes. It rebuilt every stage from synthesis under
+the 1.2 GHz constraints, ran the ECO stage, wrote the views with a constraint set and timing
+reports for each grade, and gave **SIGNOFF PASS** for ``signoff/puc.toml`` (29 checks passed, 10
+of 10 planted faults caught) and for ``signoff/puc_1200.toml`` (28 passed), each with
+``--record``. Every project check of the target passed: the generated constraints against
+their generator, the lock note for both configurations, scan shift, four-state reset run,
+correction unit testbench, clock check, floorplan check with its spare section, and the
+timing-model check under the constraints of each grade. ``runs/release_1_4.rst`` sets every
+figure of both grades against 1.3.
+
+Release 1.3 rebuilds from commit ``8f6a2b5``: check out the commit, link ``build/`` to an empty
+folder and run ``make signoff``, which builds its base and ECO 1 with the ECO 1 patches that
+that commit holds in ``eco/``.
+
+What changes for the chip
+-------------------------
+
+===============================  ====================================================  ====================================================
+Item                             1.3 (ECO 1)                                           1.4
+===============================  ====================================================  ====================================================
+footprint                        169.67 x 114.45 um (19,420 um2)                       169.53 x 114.36 um (19,387 um2), from the 1.4
+                                                                                       ``puc.lef``
+pin names, edges and layers      as in the integration notes                           unchanged
+pin positions along the edges    from the 1.3 ``puc.lef``                              from the 1.4 ``puc.lef``
+``cout_valid``                   low for a cluster flit corrected to zero (in metal)   the same, in the base layers
+``clk`` period                   889 ps                                                889 ps (``puc``) or 833 ps (``puc_1200``)
+port budgets                     specification, Timing budgets                         unchanged, the same in both grades
+constraint sets and reports      one set                                               one set for each grade; ``puc_1200/`` for 1.2 GHz
+clock insertion at SS            212.2 to 257.7 ps                                     206.9 to 252.5 ps
+hold margin at FF                +7.2 ps                                               +6.7 ps
+setup margin at SS               +24.9 ps                                              +80.3 ps at 889 ps, +24.3 ps at 833 ps
+power at SS, workload            28.79 mW                                              28.76 mW at 1.125 GHz, 30.19 mW at 1.2 GHz
+density table after the swap     four sort stages                                      one cycle later (five sort stages); an event's
+                                                                                       corrected clusters can start one cycle later where
+                                                                                       its densities are the last thing they wait for
+scan chain order                 in ``puc_scan_chains.json``                           rebuilt, in the new ``puc_scan_chains.json``
+===============================  ====================================================  ====================================================
+
+Changes
+-------
+
+- ``rtl/correction.sv``, ``model/``, ``tb/puc_tb.sv``, ``tb/unit/correction_tb.sv`` and
+  ``tests/cases/`` carry ECO 1 (the cases generated again by ``tests/cases/gen_cases.py``); the
+  bench has the ``zero`` run. The ECO 1 patches, ``eco/eco1.sh``, ``signoff/puc_eco1.toml``, the
+  ``eco1*`` make targets, the crossed benches and CI's patched-copy steps are gone. The spare
+  step, the spare section of the floorplan check and the rounds of the ECO stage stay.
+- The faults ``zero_test_no_bit63`` and ``zero_test_no_bit63_unit`` are in ``signoff/puc.toml``,
+  patched against ``rtl/correction.sv``.
+- ``rtl/ring_sort.sv`` registers after every second compare-exchange layer: five stages, one
+  ring a cycle, from the first placed trial at 833 ps (``runs/trial_1200.rst``).
+- ``constraints/grades.tsv`` and ``constraints/gen_grades.py`` write both grades' ``func`` and
+  ``shift`` constraints and ``design_1200.json``; ``make grades`` checks them. Each
+  configuration names its own modes; ``signoff/puc_block.toml`` keeps the shared macros, ports
+  and crossings. The flow closes under the 1.2 GHz constraints.
+- The ECO stage swaps thresholds on every path under ``ECO_SETUP_TARGET`` (15 ps), not only on
+  misses (``runs/release_1_4.rst``, section Attempts).
+- ``make slack-classes``, ``make views-1200``, ``make model-check-1200``, ``make function-1200``
+  and ``scripts/vt_power.py`` are new; ``make ci`` runs ``grades`` and ``function-1200``.
+- The ECO hold test raises the hold uncertainty in the 1.2 GHz constraints that the flow uses.
+
+Figures
+-------
+
+=================================  ===================================  ===================================  ============================
+Figure                             1.125 GHz (``puc``)                  1.2 GHz (``puc_1200``)               Target
+=================================  ===================================  ===================================  ============================
+setup at SS, func                  +80.3 ps                             +24.3 ps                             +20 ps; +10 ps at 1.2 GHz
+hold at FF, func and shift         +6.7 ps; +6.7 ps before the ECO      the same database                    at least +5 ps
+power at SS, workload              28.76 mW, estimate                   30.19 mW, estimate; SLVT cells'      below 29.41 mW; at most
+                                                                        leakage 0.239 mW                     31.39 mW
+clock insertion delay at SS        206.9 to 252.5 ps                    the same                             at most 350 ps
+clock skew at SS                   45.6 ps                              the same                             at most 64.6 ps
+clock-network slew at SS           73.1 ps                              the same                             at most 100 ps
+clock slew at TT (sign-off)        44.5 ps                              the same                             at most 60 ps
+clock-gating checks, both levels   table +191.0 / +146.2 ps, entry      table +135.0 / +146.2 ps, entry      met
+                                   +124.5 / +97.9 ps (setup / hold)     +68.5 / +97.9 ps
+placed cells                       42,876, of them 782 spares           the same                             at most 51,000
+spare cells                        46 groups, 1.82%, reach 17.37 um     the same                             1% to 2%, about 20 um
+                                   (dense units 11.91 um)                                                    (14.1 um)
+die                                169.53 x 114.36 um (19,387 um2)      the same                             at most 20,250 um2
+SLVT share                         2.6%                                 the same                             at most 28%
+static IR drop                     2.13% (13.4 mV), estimate            2.25% (14.2 mV), estimate            at most 3%
+timing models against flat timing  3.6 ps worst difference              3.6 ps under its constraints         within 5 ps
+input stall cycles, workload       0                                    0                                    0
+correction latency                 6 cycles                             6 cycles                             at most 7 cycles
+=================================  ===================================  ===================================  ============================
+
+All figures are from run ``clean-19``; the pre-ECO timing is ``pre-eco-18``, on the routed
+database that ``clean-19`` built again byte for byte in its DEF.
+
+Known limits
+------------
+
+- Power and IR drop are static estimates on the typical-only SRAM views, at each grade's
+  period.
+- The global-route hold repair's ``shift`` pass checks setup in ``shift`` only, so it can put a
+  delay cell where functional setup pays for it (``hold5476`` on ``dep1_valid``). The ECO
+  stage's threshold swaps mend such paths; the repair itself is unchanged.
+- The ECO stage's setup target of 15 ps is a margin over its own session's timing, set from
+  one run (``eco-target-11``).
+- ``signoff/puc_1200.toml`` lists no planted fault; the faults of ``signoff/puc.toml`` run on
+  the same files at 889 ps.
+- The limits of 1.3 below that concern the base still hold. Those of ECO 1's metal-only
+  change (its rounds without a setup mend, its crossed benches) concern release 1.3 only.
+
 Release 1.3
 ===========
 
