@@ -705,6 +705,11 @@ Release 1.3 adds 47 spare groups of 17 cells, 799 cells and 88 um2 (section Spar
 Run ``clean-17`` placed 44,106 cells, of them 799 spares, 1.81%, against the 1% to 2% that
 the spares must make up.
 
+Release 1.4 folds ECO 1 into the RTL and adds 256 sort flops (a fifth sort stage). The flat
+synthesis holds 40,932 cells, 782 fewer than in 1.3, and run ``clean-19`` placed 42,876 cells,
+of them 46 spare groups of 17, 782 spares, 1.82%; the group count follows the reach on the
+new placement.
+
 Speed grades
 ============
 
