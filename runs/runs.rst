@@ -213,6 +213,15 @@ eco-target-11           ECO stage with a setup  +12.4 at   0          0 misses  
                         target of 11 ps on      833 ps                                                7 nets rerouted
                         clean-18's routed
                         database
+clean-19                make signoff at         +24.3 at   0          +6.7       0            0       42,876 cells, 782
+                        2017e04, PASS (puc and  833 ps,                                               spares; 28.76 and
+                        puc_1200)               +80.3 at                                              30.19 mW
+                                                889 ps
+release-19              release run of puc on   +80.3      0          +6.7       0            0       30 passed, record
+                        clean-19, PASS                                                                compared
+release-1200-19         release run of          +24.3      0          +6.7       0            0       29 passed, record
+                        puc_1200 on clean-19,                                                         compared
+                        PASS
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

@@ -3,110 +3,106 @@
 Celestite-PUC is the pileup density estimator and cluster energy subtractor of one endcap
 calorimeter trigger slice. It accumulates the deposits of one event into a 32-ring map per
 layer group, takes the median of every ring, turns it into an energy density and subtracts
-density times footprint area from each cluster energy. One event arrives every 506 cycles of
-the 1.125 GHz core clock. The block (`puc`) is a flat ASAP7 design with eight two-port bank
-SRAMs and two single-port cluster SRAMs, taken from RTL to a signed-off GDS.
+density times footprint area from each cluster energy, dropping clusters corrected to zero.
+The block (`puc`) is a flat ASAP7 design with eight two-port bank SRAMs and two single-port
+cluster SRAMs, taken from RTL to a signed-off GDS. One layout is signed off in two speed
+grades: 1.125 GHz (`signoff/puc.toml`) and 1.2 GHz (`signoff/puc_1200.toml`).
 
 ## Releases
 
-Release 1.3 has a base, the 1.2 design with 47 spare cell groups in its base layers, and
-ECO 1, a metal-only change of the base that drops cluster flits corrected to zero. Both are
-signed off by run `clean-17`, one `make signoff` from a clean checkout of commit `8f6a2b5`,
-which gave **SIGNOFF PASS** for `signoff/puc.toml` and `signoff/puc_eco1.toml`, with every
-project check passing, and `signoff run --release` passed on both databases. The figures
-below are from that run. Commits after `8f6a2b5` change records and the picture scripts
-only. `doc/release_notes.rst`
-describes the release, `runs/release_1_3.rst` and `runs/eco1.rst` record it, and
-`runs/runs.rst` lists every run. Releases 1.2, 1.1 and 1.0 rebuild from commits `8bd3ead`,
-`4b4d73c` and `fb9afa0`.
+Release 1.4 is signed off by run `clean-19`, one `make signoff` from a clean checkout of commit
+`2017e04`, which gave **SIGNOFF PASS** for both grades, each with `--record`, with every
+project check passing; `signoff run --release` passed on both (runs `release-19`,
+`release-1200-19`). The figures below are from `clean-19`. Commits after `2017e04` change
+records only. Its RTL carries ECO 1, the zero suppression that release 1.3 made in metal, and
+its sort has two compare-exchange layers a stage. `doc/release_notes.rst` describes the
+release, `runs/release_1_4.rst` records it and `runs/runs.rst` lists every run.
 
-![ECO 1 layout](runs/puc_eco1.png)
+Earlier releases rebuild from their commits: check out the commit, link `build/` to an empty
+folder, `make signoff`. Release 1.3 is `8f6a2b5` (its base and ECO 1, with the ECO patches in
+`eco/` there), 1.2 `8bd3ead`, 1.1 `4b4d73c`, 1.0 `fb9afa0`.
 
-Cells of ECO 1's final database by unit, free spares white, used spares magenta and the
-nets that ECO 1 routed again red (`make eco1-image`).
+![Final layout](runs/puc_final.png)
+
+Cells of the final database by unit, spare groups as white outlines (`make final-image`).
 
 ## Targets and results
 
-| Figure | Target | 1.3 base | 1.3 ECO 1 |
+| Figure | Target | 1.4 at 1.125 GHz | 1.4 at 1.2 GHz |
 |---|---|---|---|
-| power at SS, workload | below 1.0's 29.41 mW | 28.79 mW, spares 0.007 mW, estimate | 28.79 mW |
-| setup at SS, func | +20 ps | +24.9 ps | +24.9 ps |
-| hold at FF, func and shift | +5 ps, also before the ECO | +7.2 ps, +7.2 ps before (`pre-eco-17`) | +7.2 ps |
-| clock-gating checks, both levels | met | table +161.9 / +125.2 ps, entry +90.7 / +98.0 ps | same, entry +90.8 ps setup |
-| forwarding loop | own path groups | reported (`build/views`) | reported |
-| clock insertion, skew at SS | <= 350 ps, <= 64.6 ps | 212.2 to 257.7 ps, 45.5 ps | unchanged |
-| clock slew | 100 ps SS, 60 ps TT | 73.2 ps, 50.9 ps | 73.2 ps, 50.9 ps |
-| port skew | 44.4 ps | 19.2 ps | 19.2 ps |
-| SLVT share | <= 28% | 4.0% | 4.0% |
-| outline | 3:2 at 52%, die <= 20,250 um2 | 169.67 x 114.45 um (19,420 um2) | the base's |
-| placed cells | <= 51,000 | 44,106, of them 799 spares | the base's |
-| spare cells | 1% to 2%, reach 20 um | 47 groups, 1.81%, 18.55 um | 7 used, 745 free |
-| metal-only change | 0 cells added, removed, moved, resized | none | 0, 0, 0, 0; 83 nets routed, bound 116 |
-| hold cells | <= 3,738 | 1,133 | 1,133 |
-| routing layers | signals M1 to M7 | met, 0 router markers | met |
-| static IR drop | <= 3% | 2.32%, estimate | 2.32% |
-| DRC, LVS | clean | pass (default draw) | pass (default draw) |
-| timing models | within 5 ps | 3.7 ps | 3.7 ps |
-| input stall | 0 | 0 | 0 |
-| correction latency | <= 7 cycles | 6 cycles (`tb/unit`) | 6 cycles (patched unit bench) |
-| equiv, rtl, crossings, structure | pass | pass | pass, against the patched RTL |
-| mutants, coverage | as 1.2 | 30/30, 20/20; 100% lines, 99.47% branches | the same |
-| function | 1.2's; ECO 1's interface | locked bench on RTL and both netlists, equiv, rtl | patched bench, crossed benches (`runs/eco1.rst`) |
-| scan shift, four-state run | pass | pass, spare flops on no chain | pass |
+| setup at SS, func | +20 ps; +10 ps at 1.2 GHz | +80.3 ps | +24.3 ps |
+| hold at FF, func and shift | +5 ps, also before the ECO | +6.7 ps, +6.7 before | same database |
+| power at SS, workload | < 29.41 mW; <= 31.39 mW | 28.76 mW, estimate | 30.19 mW; SLVT leakage 0.239 mW |
+| clock-gating checks, both levels | met | met, entry +124.5 / +97.9 ps | met, entry +68.5 / +97.9 ps |
+| clock insertion, skew at SS | <= 350 ps, <= 64.6 ps | 206.9 to 252.5 ps, 45.6 ps | the same |
+| clock slew | 100 ps SS, 60 ps TT | 73.1 ps, 44.5 ps | the same |
+| port skew | 44.4 ps | 19.8 ps | the same |
+| SLVT share | <= 28% | 2.6% | the same |
+| outline | 3:2 at 52%, die <= 20,250 um2 | 169.53 x 114.36 um (19,387 um2) | the same |
+| placed cells | <= 51,000 | 42,876, of them 782 spares | the same |
+| spare cells | 1% to 2%, reach 20 um (14.1 dense) | 46 groups, 1.82%, 17.37 um (11.91) | the same |
+| hold cells | <= 3,738 | 1,146 | the same |
+| routing layers | signals M1 to M7 | met, 0 router markers | the same |
+| static IR drop | <= 3% | 2.13%, estimate | 2.25%, estimate |
+| DRC, LVS | clean | pass; DRC coverage in `runs/drc_coverage.rst` | pass |
+| timing models | within 5 ps | 3.6 ps | 3.6 ps under its constraints |
+| input stall, correction latency | 0, <= 7 cycles | 0, 6 cycles | 0 at 833 ps |
+| equiv, rtl, crossings, structure | pass | pass | pass |
+| mutants, coverage | at least 1.3's | 30/30, 20/20; 100% lines, 99.47% branches | the same RTL |
+| scan shift, four-state run | pass | pass | the same netlist |
 
-Clock figures are from `scripts/clock_check.tcl`, the spare, SLVT and outline figures from
-`scripts/check_floorplan.tcl`, and the gate slacks from the views' timing reports.
+Clock figures are from `scripts/clock_check.tcl`, spare, SLVT and outline figures from
+`scripts/check_floorplan.tcl`, gate slacks from each grade's timing reports.
 
 ## Closed and open
 
 Closed:
 
-- specification, interface, integration notes, design review to R17 (`doc/`)
-- model, cases and locked testbench on RTL and netlists (`tb/README.rst`)
-- spare groups in the base (`runs/release_1_3.rst`) and ECO 1 in metal only (`runs/eco1.rst`)
-- sign-off of 1.3 base and ECO 1, with no miss pending and the lock check passing
-- the ECO hold test, now with rounds, passes (`runs/eco_hold_test.rst`)
-- the seed-45 M3.W.1 marker, a window artefact (`runs/drc_marker_seed45.rst`)
+- specification, interface, integration notes, design review to R22 (`doc/`)
+- ECO 1 in the RTL, model, bench and cases; the project's copies equal the locked ones
+- both grades signed off on one database, no miss pending, lock check passing
+- 1.2 GHz closure: first placed trial by class (`runs/trial_1200.rst`), the sort cut to two
+  layers a stage, threshold swaps in the ECO stage (`runs/release_1_4.rst`)
 
 Open, or covered in part (detail in the known limits of `doc/release_notes.rst`):
 
-- DRC is judged only on the windows that sign-off draws, for 1.3 the default draw
-  (`runs/drc_coverage.rst` for 1.2's seeded draws and clip check).
-- ECO 1's rounds have no mend for a setup miss; none was needed.
+- Hold repair in the `shift` pass can put delay where functional setup pays for it; the ECO
+  stage's swaps mend such paths afterwards.
+- The ECO stage's setup target (15 ps) is a margin set from one run.
+- `signoff/puc_1200.toml` lists no planted fault of its own.
+- Power and IR drop are static estimates on the typical-only SRAM views.
 - Branch coverage is 0.02 points below 1.0 (six load-enable branches removed in 1.1).
 - The table compare against 1.0 holds with `scan_en` low only (`tests/table_compare`).
-- Design repair misses nets held constant by `scan_en` alone. Sign-off found none over.
-- Power and IR drop are static estimates on the typical-only SRAM views.
 - Equivalence and RTL compares hold `scan_en` and `scan_mode` at 0; one point rests on
   simulation.
 - The scan shift check takes its chains from the netlist, so a re-ordered chain passes.
 - The four-state run sees a register without reset only while it is unknown after `rst_n`.
-- The planted faults name present registers and chains.
 - The timing-model check covers `func` only, without resets.
 - OpenSTA does not time the gates' clock-gating checks in shift. Sign-off does.
 
 ## Building and testing
 
-The test command is `make ci`, also run by `.ci/run`, which passed at `510aa43` in a fresh
-clone with an empty HOME. It runs sign-off's lock, design, bench,
-coverage and mutants checks, ECO 1's lock, design, bench and unit bench on the patched copy,
-`tb/unit/run.sh`, `scripts/xprop/run.sh`, the table compare, and the flow through placement
-with the floorplan check and sign-off's early checks.
+The test command is `make ci`, also run by `.ci/run`. It checks the generated constraints
+against their generator, runs sign-off's lock, design, bench, coverage and mutants checks at
+1.125 GHz and lock, design and bench at 1.2 GHz, `tb/unit/run.sh`, `scripts/xprop/run.sh`, the
+table compare, and the flow through placement at 833 ps with the floorplan check and
+sign-off's early checks of both grades.
 
 | Group | `make` targets |
 |---|---|
-| flow | `synth`, `synth-units`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds`, `eco`, `views` |
-| ECO 1 | `eco1-src`, `eco1-synth`, `eco1`, `views-eco1`, `eco1-cross`, `eco1-image` |
-| checks | `model-check`, `bad-views`, `table-compare`, `scan-shift`, `clock-check`, `eco-hold-test`, `drc-full`, `drc-full-self-test` |
-| reports | `hold-classes`, `hold-estimate`, `clock-power`, `final-image`, `routed-image` |
-| parts of `make ci` | `function`, `function-eco1`, `unit`, `early` |
+| flow | `synth`, `synth-units`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds`, `eco`, `views`, `views-1200` |
+| checks | `grades`, `model-check`, `model-check-1200`, `bad-views`, `table-compare`, `scan-shift`, `clock-check`, `eco-hold-test`, `drc-full`, `drc-full-self-test` |
+| reports | `slack-classes`, `hold-classes`, `hold-estimate`, `clock-power`, `final-image`, `routed-image` |
+| parts of `make ci` | `grades`, `function`, `function-1200`, `unit`, `early` |
 
-`make signoff` builds the base and ECO 1 with their views, then runs `signoff` on both
-configurations with `--record` and the project's checks on both, in about 100 minutes.
+`make signoff` builds the layout under the 1.2 GHz constraints with its views and both grades'
+constraint sets, then runs `signoff` on both configurations with `--record` and the project's
+checks, in about 80 minutes. Edit `constraints/grades.tsv` or the `.sdc.in` templates, never the
+generated `.sdc` files or `design_1200.json`, and run `python3 constraints/gen_grades.py`.
 
 `build` must link to a folder outside the checkout (for example under /var/cache).
-`NUM_CORES` (12 by default) sets the threads, and the databases repeat byte for byte at one
-count. `FLOW_VARIANT` is `closure`.
+`NUM_CORES` (12 by default) sets the threads, and the databases repeat at one count.
+`FLOW_VARIANT` is `closure`.
 
 Tools: the machine's `signoff` command (the project's sign-off, where only SIGNOFF PASS is
 signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with ASAP7, Yosys with
