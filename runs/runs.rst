@@ -298,6 +298,17 @@ its miss check fail (``eco1.rst``). ``drc-trace-15`` is recorded in ``drc_marker
 ``eco-hold-test-17`` in ``eco_hold_test.rst``, whose hold figure is under the raised
 uncertainty of the test.
 
+The 1.4 runs are recorded in ``trial_1200.rst`` and ``release_1_4.rst``. ``trial-0`` and
+``trial-1`` are ``make place`` at ``NUM_CORES`` = 6 under the 1.2 GHz constraints, before and after
+the sort was cut to two layers a stage; their slack columns are at 833 ps. ``clean-18`` is
+``make signoff`` from a clean checkout of ``9c2751a`` (84.6 minutes), which signed off both grades
+but left +8.1 ps at 833 ps against the +10 ps target. ``pre-eco-18`` ran sign-off's slack
+check of both configurations on its routed database before the ECO stage. ``eco-target-11``
+ran the ECO stage of ``2017e04`` with ``ECO_SETUP_TARGET`` = 11 on a copy of that database, timed
+by ``make slack-classes`` on its result. ``clean-19`` is ``make signoff`` from a clean checkout of
+``2017e04`` (80.3 minutes), which signs off release 1.4; its ``6_final.def`` equals that of
+``clean-18`` byte for byte. The rows of ``puc_eco1`` in ``signoff.csv`` are those of ``clean-17``.
+
 ``make signoff`` from a clean checkout took 90 minutes in ``clean-17``, which builds ECO 1 and
 signs off both parts, 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
 in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A rerun of
