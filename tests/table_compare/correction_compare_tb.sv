@@ -36,6 +36,11 @@ module correction_compare_tb;
   wire  [63:0] old_cout_data;
   wire  [63:0] new_cout_data;
 
+  // from release 1.4 the unit carries ECO 1: a cluster flit (bit 63 low) whose corrected
+  // energy ([15:0]) is zero is not sent, so the older release's valid is expected with that
+  // test applied; the data output is unchanged
+  wire         expected_cout_valid = old_cout_valid & (old_cout_data[63] | (|old_cout_data[15:0]));
+
   correction_old u_old (
     .clk            (clk),
     .reset          (reset),
@@ -98,6 +103,8 @@ module correction_compare_tb;
   int area_write_reads = 0;
   int starts = 0;
   int clusters_out = 0;
+  int zero_clusters = 0;
+  int zero_headers = 0;
   int resets = 0;
   int sweeps = 0;
   bit checking = 1'b0;
@@ -120,7 +127,7 @@ module correction_compare_tb;
           || old_read_address !== new_read_address
           || old_lookup_index !== new_lookup_index
           || old_cfg_rdata !== new_cfg_rdata
-          || old_cout_valid !== new_cout_valid
+          || expected_cout_valid !== new_cout_valid
           || old_cout_data !== new_cout_data) begin
         mismatches++;
         if (mismatches <= MAX_REPORTS) begin
@@ -160,6 +167,13 @@ module correction_compare_tb;
       end
       if (old_cout_valid) begin
         clusters_out++;
+        if (old_cout_data[15:0] == 16'd0) begin
+          if (old_cout_data[63]) begin
+            zero_headers++;
+          end else begin
+            zero_clusters++;
+          end
+        end
       end
       cycle++;
     end
@@ -252,7 +266,9 @@ module correction_compare_tb;
 
       // events, mostly while idle
       start = u_old.busy_q ? $urandom % 256 == 0 : $urandom % 8 == 0;
-      event_id = 12'($urandom);
+      // bunch ID 0 in one event of 16, so that headers whose low 16 bits are zero (ID 0 and
+      // no flags) reach the zero test
+      event_id = $urandom % 16 == 0 ? 12'd0 : 12'($urandom);
       event_overflow = $urandom % 2;
       event_mismatch = $urandom % 2;
       event_count = $urandom % 16 == 0 ? 9'($urandom) : 9'($urandom % 40);
@@ -290,6 +306,8 @@ module correction_compare_tb;
     $display("FIGURE area_write_lookup_same_entry %0d", area_write_reads);
     $display("FIGURE starts %0d", starts);
     $display("FIGURE clusters_out %0d", clusters_out);
+    $display("FIGURE zero_clusters_suppressed %0d", zero_clusters);
+    $display("FIGURE zero_headers_sent %0d", zero_headers);
     $display("FIGURE resets %0d", resets);
     $display("FIGURE sweeps %0d", sweeps);
     $display("FIGURE area_entries_read %0d", $countones(area_read_seen));
@@ -297,7 +315,7 @@ module correction_compare_tb;
     $display("FIGURE mismatches %0d", mismatches);
     $display("FIGURE unknowns %0d", unknowns);
     if (mismatches == 0 && unknowns == 0 && cycle >= cycles_wanted
-        && $countones(area_read_seen) == 64) begin
+        && $countones(area_read_seen) == 64 && zero_clusters > 0 && zero_headers > 0) begin
       $display("PASS correction_compare");
     end else begin
       $display("FAIL correction_compare");

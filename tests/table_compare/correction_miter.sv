@@ -116,6 +116,12 @@ module correction_miter (
     end
   end
 
+  // from release 1.4 the unit carries ECO 1: a cluster flit (bit 63 low) whose corrected
+  // energy ([15:0]) is zero is not sent, so the older release's valid is expected with that
+  // test applied; the data output is unchanged
+  logic expected_cout_valid;
+  assign expected_cout_valid = old_cout_valid & (old_cout_data[63] | (|old_cout_data[15:0]));
+
   // outputs
   always_comb begin
     done_equal: assert (old_done == new_done);
@@ -123,7 +129,7 @@ module correction_miter (
     read_address_equal: assert (old_read_address == new_read_address);
     lookup_index_equal: assert (old_lookup_index == new_lookup_index);
     cfg_rdata_equal: assert (old_cfg_rdata == new_cfg_rdata);
-    cout_valid_equal: assert (old_cout_valid == new_cout_valid);
+    cout_valid_equal: assert (expected_cout_valid == new_cout_valid);
     cout_data_equal: assert (old_cout_data == new_cout_data);
   end
 

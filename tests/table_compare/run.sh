@@ -175,7 +175,11 @@ else
     "$root/rtl/density.sv" > "$work/broken/reciprocal_entry.sv"
   sed "s/(cfg_addr\[5:0\] == 6'(entry))/(cfg_addr[5:0] == 6'(entry == 21 ? 22 : entry))/" \
     "$root/rtl/correction.sv" > "$work/broken/area_entry.sv"
-  for broken in density_entry:density reciprocal_entry:density area_entry:correction; do
+  # and a copy whose zero test has lost its bit-63 term, so a header with bunch ID 0 and no
+  # flags is not sent
+  sed "s/assign cout_valid = cout_valid_q \& (cout_data_q\[63\] | (|cout_data_q\[15:0\]));/assign cout_valid = cout_valid_q \& (|cout_data_q[15:0]);/" \
+    "$root/rtl/correction.sv" > "$work/broken/zero_test.sv"
+  for broken in density_entry:density reciprocal_entry:density area_entry:correction zero_test:correction; do
     name=${broken%%:*}
     unit=${broken##*:}
     cmp -s "$root/rtl/$unit.sv" "$work/broken/$name.sv" && fail "the $name decode was not found in rtl/$unit.sv"
