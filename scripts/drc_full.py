@@ -69,11 +69,17 @@ def read_markers(path, window, clip=None):
         raise FullError(f"{path}: not a report database")
     top_cell = root.findtext("top-cell") or ""
     # a category is named by its rule; the deck writes M1.S.2 under a blank name, with the
-    # rule at the head of its description
+    # rule at the head of its description, and some LIG.LISD rules as the rule twice, then
+    # " : " and the description ("LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner ..."),
+    # which sign-off's drc check reports as the rule alone
     names = {}
     for element in root.iterfind("categories/category"):
         name = element.findtext("name") or ""
         rule = name.strip() or (element.findtext("description") or "").split(":", 1)[0].strip()
+        if " : " in rule:
+            head = rule.split(" : ", 1)[0].strip()
+            half = len(head) // 2
+            rule = head[:half] if len(head) % 2 == 0 and head[:half] == head[half:] else head
         if not rule:
             raise FullError(f"{path}: a category has neither a name nor a rule in its description")
         names[name] = rule
