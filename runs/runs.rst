@@ -318,4 +318,8 @@ The test command ``make ci``, run by ``.ci/run``, passed at commit ``f3216f9`` i
 clone with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set, in 770 s. The commits
 from there to ``b723f92`` change only records. At commit ``8f6a2b5`` it passed in 678 s,
 with ECO 1's lock, design, bench and unit bench on the patched copy (run ``ci-17``), and at
-commit ``510aa43``, after the 1.3 records, in 830 s (run ``ci-17b``).
+commit ``510aa43``, after the 1.3 records, in 830 s (run ``ci-17b``). For 1.4, run ``ci-19`` at ``54d7098``
+failed after 890 s in the table compare, whose correction checks still expected releases 1.0
+and 1.1 to be equal to the ECO 1 RTL (55,134 mismatching cycles against each); with ECO 1's
+zero test applied to the older releases (``7ec88ca``), run ``ci-19b`` passed in 987 s, the flow
+through placement at 833 ps included.

@@ -82,7 +82,9 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
 
 ## Building and testing
 
-The test command is `make ci`, also run by `.ci/run`. It checks the generated constraints
+The test command is `make ci`, also run by `.ci/run`, which passed at `7ec88ca` in 987 s in a
+fresh clone with an empty HOME (run `ci-19b`; `ci-19` at `54d7098` failed in the table
+compare, mended in `7ec88ca`). It checks the generated constraints
 against their generator, runs sign-off's lock, design, bench, coverage and mutants checks at
 1.125 GHz and lock, design and bench at 1.2 GHz, `tb/unit/run.sh`, `scripts/xprop/run.sh`, the
 table compare, and the flow through placement at 833 ps with the floorplan check and
