@@ -109,6 +109,10 @@ Known limits
 
 - Power and IR drop are static estimates on the typical-only SRAM views, at each grade's
   period.
+- DRC: eight draws of sign-off reach 142 of the 204 windows with 0 judged markers, and the
+  project's clip check passes on the other 62, with ACTIVE.LUP.1 not judged on clips
+  (``runs/drc_coverage.rst``). One M1.S.4-5 marker at a router via on a pin in window x8y11
+  is listed by sign-off as a rule that stock blocks break; it was not examined further.
 - The global-route hold repair's ``shift`` pass checks setup in ``shift`` only, so it can put a
   delay cell where functional setup pays for it (``hold5476`` on ``dep1_valid``). The ECO
   stage's threshold swaps mend such paths; the repair itself is unchanged.

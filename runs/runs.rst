@@ -222,6 +222,10 @@ release-19              release run of puc on   +80.3      0          +6.7      
 release-1200-19         release run of          +24.3      0          +6.7       0            0       29 passed, record
                         puc_1200 on clean-19,                                                         compared
                         PASS
+drc-draws-19            seven seeded draws on   -          -          -          -            0       142 of 204 windows
+                        clean-19, PASS                                                                with the default
+drc-clips-19            clip check of the 62    -          -          -          -            -       first FAIL (name,
+                        other windows, PASS                                                           M1.S.4-5), then PASS
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

@@ -44,7 +44,7 @@ Cells of the final database by unit, spare groups as white outlines (`make final
 | hold cells | <= 3,738 | 1,146 | the same |
 | routing layers | signals M1 to M7 | met, 0 router markers | the same |
 | static IR drop | <= 3% | 2.13%, estimate | 2.25%, estimate |
-| DRC, LVS | clean | pass; DRC coverage in `runs/drc_coverage.rst` | pass |
+| DRC, LVS | clean | pass; 8 draws, 142 of 204 windows, 0 judged; own clip check on the other 62 passes (`runs/drc_coverage.rst`) | the same layout |
 | timing models | within 5 ps | 3.6 ps | 3.6 ps under its constraints |
 | input stall, correction latency | 0, <= 7 cycles | 0, 6 cycles | 0 at 833 ps |
 | equiv, rtl, crossings, structure | pass | pass | pass |
@@ -70,6 +70,9 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
   stage's swaps mend such paths afterwards.
 - The ECO stage's setup target (15 ps) is a margin set from one run.
 - `signoff/puc_1200.toml` lists no planted fault of its own.
+- The clip check is the project's own stand-in for the 62 windows that no draw reached, and
+  leaves ACTIVE.LUP.1 unjudged there; one M1.S.4-5 marker that sign-off counts as a stock
+  rule (x8y11) was not examined further.
 - Power and IR drop are static estimates on the typical-only SRAM views.
 - Branch coverage is 0.02 points below 1.0 (six load-enable branches removed in 1.1).
 - The table compare against 1.0 holds with `scan_en` low only (`tests/table_compare`).
