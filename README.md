@@ -15,7 +15,7 @@ Release 1.4 is signed off by run `clean-19`, one `make signoff` from a clean che
 project check passing; `signoff run --release` passed on both (runs `release-19`,
 `release-1200-19`). The figures below are from `clean-19`. Commits after `2017e04` change
 records, the table compare, the clip check and `scripts/vt_power.py`, none of which
-`make signoff` reads; run `clean-20` repeats `make signoff` at the release commit. Its RTL carries ECO 1, the zero suppression that release 1.3 made in metal, and
+`make signoff` reads. Its RTL carries ECO 1, the zero suppression that release 1.3 made in metal, and
 its sort has two compare-exchange layers a stage. `doc/release_notes.rst` describes the
 release, `runs/release_1_4.rst` records it and `runs/runs.rst` lists every run.
 
