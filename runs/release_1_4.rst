@@ -33,6 +33,7 @@ clock-network slew at SS            73.2 ps                             73.1 ps 
 clock slew at TT (sign-off)         50.9 ps                             44.5 ps                             44.5 ps                             at most 60 ps
 clock-gating, table gates           +161.9 ps setup, +125.2 ps hold     +191.0 ps setup, +146.2 ps hold     +135.0 ps setup, +146.2 ps hold     met
 clock-gating, entry gates           +90.8 ps setup, +98.0 ps hold       +124.5 ps setup, +97.9 ps hold      +68.5 ps setup, +97.9 ps hold       met
+forwarding_loop group, setup        not recorded                        +252.7 ps                           +196.7 ps                           reported
 forwarding_read group, setup        not recorded                        +93.5 ps                            +37.5 ps                            reported
 port skew at SS                     19.2 ps                             19.8 ps                             19.8 ps                             at most 44.4 ps
 SLVT share                          4.0%                                2.6%                                the same database                   at most 28%
