@@ -118,6 +118,10 @@ Known limits
   stage's threshold swaps mend such paths; the repair itself is unchanged.
 - The ECO stage's setup target of 15 ps is a margin over its own session's timing, set from
   one run (``eco-target-11``).
+- The ECO hold test fails on the 1.4 base (``eco-hold-test-19``, ``runs/eco_hold_test.rst``):
+  under the raised hold uncertainty, round 0 put 1,930 delay cells ahead of 2,330 misses, and
+  its detailed route stopped with DRT-1231 on a scan input pin without an access point. The
+  flow's own runs gave the stage no hold miss.
 - ``signoff/puc_1200.toml`` lists no planted fault; the faults of ``signoff/puc.toml`` run on
   the same files at 889 ps.
 - The limits of 1.3 below that concern the base still hold. Those of ECO 1's metal-only

@@ -243,3 +243,22 @@ round mends them, not because the route no longer moves them. A second round mov
 fewer wires (30 nets against 4,056), which is why it converged here. No pin was given up for
 want of setup slack in this run, so the given-up path of the rounds was not exercised by it.
 The worst hold after the stage is 0.0 ps, with no margin beyond the raised uncertainty.
+
+Release 1.4 (eco-hold-test-19, FAIL)
+====================================
+
+``make eco-hold-test`` at commit ``2017e04`` on the routed database of ``clean-19``, with the
+hold uncertainty raised in the 1.2 GHz constraints that the flow closes under, failed. The
+check failed on the input as it must: 2,330 hold misses under the raised uncertainty, the
+worst -2.3 ps on ``u_acc2.forward_word_q[0]/SI`` in func. Round 0 of the ECO stage made its
+12 threshold swaps for setup and put 1,930 delay cells ahead of the misses, and its detailed
+route then stopped with ``DRT-1231``: the scan input pin of
+``u_density.g_reciprocal_entry[22].value_q[10]`` had no access point. No database was written,
+so the rounds and the check after the ECO did not run. On the 1.3 base the same test passed
+with 2,043 cells in two rounds (``eco-hold-test-17``).
+
+The stage does not handle a pin that loses its access point when many delay cells are
+placed around it. A known remedy is to destroy the wires of the nets on such a pin too and
+route again; it was not tried in this release. The failing test stays in, and it is listed
+in the release notes. The flow's own runs (``clean-18``, ``clean-19``) gave the ECO stage no
+hold miss, so the branch that failed here did not run in them.

@@ -226,6 +226,8 @@ drc-draws-19            seven seeded draws on   -          -          -         
                         clean-19, PASS                                                                with the default
 drc-clips-19            clip check of the 62    -          -          -          -            -       first FAIL (name,
                         other windows, PASS                                                           M1.S.4-5), then PASS
+eco-hold-test-19        ECO hold branch on      -          -          -2.3 in    -            -       1,930 cells, route
+                        clean-19, FAIL                                the input                       stopped (DRT-1231)
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

@@ -70,6 +70,8 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
 - Hold repair in the `shift` pass can put delay where functional setup pays for it; the ECO
   stage's swaps mend such paths afterwards.
 - The ECO stage's setup target (15 ps) is a margin set from one run.
+- The ECO hold test fails on the 1.4 base: the route of 1,930 delay cells stopped with
+  DRT-1231 on a pin without an access point (`runs/eco_hold_test.rst`).
 - `signoff/puc_1200.toml` lists no planted fault of its own.
 - The clip check is the project's own stand-in for the 62 windows that no draw reached, and
   leaves ACTIVE.LUP.1 unjudged there; one M1.S.4-5 marker that sign-off counts as a stock
