@@ -24,6 +24,12 @@ correction unit testbench, clock check, floorplan check with its spare section, 
 timing-model check under the constraints of each grade. ``runs/release_1_4.rst`` sets every
 figure of both grades against 1.3.
 
+Run ``clean-20``, one ``make signoff`` in a clean checkout of commit ``b315982`` (after the
+table compare, clip check and ``scripts/vt_power.py`` changes, which ``make signoff`` does not
+read), gave SIGNOFF PASS for both configurations with every project check passing, in 97
+minutes beside another run. Its ``6_final.def``, ``7_eco.def``, netlist and abstract equal those
+of ``clean-19`` byte for byte, and its record equals ``runs/signoff.csv``.
+
 Release 1.3 rebuilds from commit ``8f6a2b5``: check out the commit, link ``build/`` to an empty
 folder and run ``make signoff``, which builds its base and ECO 1 with the ECO 1 patches that
 that commit holds in ``eco/``.

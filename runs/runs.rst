@@ -228,6 +228,10 @@ drc-clips-19            clip check of the 62    -          -          -         
                         other windows, PASS                                                           M1.S.4-5), then PASS
 eco-hold-test-19        ECO hold branch on      -          -          -2.3 in    -            -       1,930 cells, route
                         clean-19, FAIL                                the input                       stopped (DRT-1231)
+clean-20                make signoff at         +24.3 at   0          +6.7       0            0       databases equal
+                        b315982, PASS (puc and  833 ps,                                               clean-19's
+                        puc_1200)               +80.3 at
+                                                889 ps
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is

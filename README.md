@@ -15,7 +15,9 @@ Release 1.4 is signed off by run `clean-19`, one `make signoff` from a clean che
 project check passing; `signoff run --release` passed on both (runs `release-19`,
 `release-1200-19`). The figures below are from `clean-19`. Commits after `2017e04` change
 records, the table compare, the clip check and `scripts/vt_power.py`, none of which
-`make signoff` reads. Its RTL carries ECO 1, the zero suppression that release 1.3 made in metal, and
+`make signoff` reads. Run `clean-20`, `make signoff` from a clean checkout of `b315982`, gave
+SIGNOFF PASS for both with every project check passing, the same databases, netlist and
+abstract byte for byte and the same `runs/signoff.csv`. Its RTL carries ECO 1, the zero suppression that release 1.3 made in metal, and
 its sort has two compare-exchange layers a stage. `doc/release_notes.rst` describes the
 release, `runs/release_1_4.rst` records it and `runs/runs.rst` lists every run.
 
