@@ -64,7 +64,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=zero"
+      "+test=zero",
+      "+test=orbit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -110,9 +110,9 @@ fix taken for each.
      - A signed compare over half the range took one corrupted ID (1142 against 118) as newer, and the good
        streams dropped dozens of events. A constant offset of 1 made the sides drop alternately forever.
      - serious
-     - Drop only for a difference of 18, 36 or 54 modulo 4096. Every other difference pairs in order with the
-       mismatch bit set.
-     - ``test=realign``, corrupted ID and offset of 1
+     - Drop only for a difference of 18, 36 or 54, taken modulo 3564 (the orbit) for two IDs below 3564 and
+       modulo 4096 otherwise. Every other difference pairs in order with the mismatch bit set.
+     - ``test=realign``, corrupted ID and offset of 1, ``test=orbit``, the wrap
    * - C
      - Asynchronous assertion reached logic whose state survives the reset. A table write was blocked while its
        ack was still given, and a ready fell inside a source's setup window.

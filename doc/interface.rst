@@ -124,7 +124,7 @@ Event framing and bunch IDs
 
 Every stream is a sequence of events. An event is a header followed by its data flits, and
 the next header ends it. The header carries the 12-bit bunch ID of the event, which
-advances by 18 from one event to the next in normal operation. This framing follows the
+advances by 18 modulo 3564 from one event to the next in normal operation. This framing follows the
 front-end readout in *The front-end (Level-0) electronics interface module for the LHCb RICH
 detectors* (Section 2.2, Pixel Interface FPGA), where header words with the event
 identifiers are added to every event, and in the *LHCb RICH L-0 Interface Module Reference
@@ -133,10 +133,12 @@ the header data. The block checks the IDs at every buffer swap. The deposit swap
 the four deposit streams, and the start of every correction compares the deposit event with
 the cluster event.
 
-All ID differences are taken modulo 4096. An event is *behind* another when the other's ID
-minus its own is 18, 36 or 54, which is one, two or three events. Only then is an event
-dropped. Every other difference, including a corrupted ID or a constant offset, is taken
-for a fault of the data and paired in order with the mismatch bit set.
+The bunch counter returns to 0 once an orbit of 3564 crossings, so IDs run from 0 to 3563
+and the event after 3546 is 0. The difference of two IDs below 3564 is taken modulo 3564,
+and a difference involving an ID of 3564 or more modulo 4096. An event is *behind* another
+when the other's ID minus its own is 18, 36 or 54, which is one, two or three events. Only
+then is an event dropped. Every other difference, including a corrupted ID or a constant
+offset, is taken for a fault of the data and paired in order with the mismatch bit set.
 
 After a core reset each stream's first flit must be a header. Data flits before it are
 discarded and counted (``DEPOSIT_PREHEADER_DROPS[g]``, ``CLUSTER_PREHEADER_DROPS``).
@@ -166,12 +168,15 @@ IDs of streams 0 to 3      Outcome
 100, 118, 118, 118         stream 0 is behind by 18 and drops event 100. Its next header
                            is 118 and event 118 opens with mismatch 0.
 4090, 12, 12, 12           (12 - 4090) mod 4096 = 18, so stream 0 is behind and drops
+3546, 0, 0, 0              (0 - 3546) mod 3564 = 18, so stream 0 is behind and drops
+                           event 3546. Its next header is 0 and event 0 opens with
+                           mismatch 0.
 64, 118, 118, 118          stream 0 is behind by 54 and drops events 64, 82 and 100
                            in turn, then event 118 opens
-118, 118, 1142, 118        differences of 1024 and 3072, nobody is behind. Event 118
+118, 118, 1142, 118        differences of 1024 and 2540, nobody is behind. Event 118
                            opens with mismatch 1.
 1142, 118, 118, 118        as above, but the event opens with ID 1142 and mismatch 1
-118, 118, 118, 119         differences of 1 and 4095, nobody is behind. Event 118 opens
+118, 118, 118, 119         differences of 1 and 3563, nobody is behind. Event 118 opens
                            with mismatch 1, and so does every later event.
 =========================  =============================================================
 
@@ -198,6 +203,8 @@ Density event        Cluster event       Outcome
 118, mismatch 0      118                 corrected, header ID 118, bit 12 = 0
 136, mismatch 0      118                 cluster event dropped, cluster event 136 pairs next
 118, mismatch 0      136                 density event released, cluster event waits
+0, mismatch 0        3546                cluster event dropped, since (0 - 3546) mod 3564 = 18
+3546, mismatch 0     0                   density event released, cluster event waits
 118, mismatch 1      118                 corrected, header ID 118, bit 12 = 1
 1142, mismatch 1     118                 corrected, header ID 118, bit 12 = 1
 118, mismatch 0      119                 corrected, header ID 119, bit 12 = 1

@@ -889,6 +889,9 @@ Run (``+test=``)     Content
 ``registers``        register map, table write and readback, counters
 ``random``           random stalls and traffic (``+seed=N``)
 ``zero``             clusters corrected to zero (ECO 1), described below
+``orbit``            streams one to three events behind across the orbit wrap (3546 against
+                     0), two streams behind in one compare, a cluster event and a density
+                     event behind across the wrap, and realignment after a core reset there
 ===================  ==========================================================================
 
 The run ``zero``, from ECO 1 (in the testbench from release 1.4), holds an event

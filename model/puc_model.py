@@ -5,6 +5,7 @@ DENSITY_MAX = 16383
 FOOTPRINT_CODES = 64
 CLUSTER_CAPACITY = 256
 ID_MASK = 0xFFF
+ORBIT_LENGTH = 3564
 
 # bunch ID steps of one, two and three events, 18 crossings apart
 EVENT_SPACING = 18
@@ -36,6 +37,8 @@ for _group in range(GROUPS):
 
 
 def is_behind(own_id, other_id):
+    if own_id < ORBIT_LENGTH and other_id < ORBIT_LENGTH:
+        return (other_id - own_id) % ORBIT_LENGTH in BEHIND_STEPS
     return (other_id - own_id) & ID_MASK in BEHIND_STEPS
 
 

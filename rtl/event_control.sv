@@ -35,9 +35,16 @@ module event_control (
 );
 
   // an event is behind when it trails by one to three event spacings of 18
+  // the bunch counter wraps at 3564, so two IDs below it are compared modulo 3564 (532
+  // less than the 12-bit difference across the wrap); any other pair modulo 4096
+  localparam logic [11:0] ORBIT_LENGTH = 12'd3564;
+
   function automatic logic is_behind(input logic [11:0] ahead, input logic [11:0] behind);
     logic [11:0] difference;
     difference = ahead - behind;
+    if (ahead < ORBIT_LENGTH && behind < ORBIT_LENGTH && ahead < behind) begin
+      difference = difference - 12'd532;
+    end
     return difference == 12'd18 || difference == 12'd36 || difference == 12'd54;
   endfunction
 

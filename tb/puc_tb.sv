@@ -752,6 +752,20 @@ module puc_tb;
     end
   endtask
 
+  task automatic run_orbit();
+    load_setup();
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase > 0) begin
+        core_reset(20);
+        run_script($sformatf("%s/%0d/phi%0d/check.hex", run_dir, phase - 1, phi_columns),
+                   $sformatf("tables kept after phase %0d", phase - 1), 1'b1);
+      end
+      wait_ready();
+      start_phase(phase);
+      finish_phase();
+    end
+  endtask
+
   task automatic run_registers();
     host_holds = 1'b1;
     load_setup();
@@ -1051,6 +1065,8 @@ module puc_tb;
       run_reset_min();
     end else if (test_name == "zero") begin
       run_zero();
+    end else if (test_name == "orbit") begin
+      run_orbit();
     end else begin
       stop($sformatf("unknown run '%s', give +test=NAME", test_name));
     end

@@ -470,6 +470,57 @@ def run_realign():
     return run
 
 
+# the bunch counter runs from 0 to 3563 and wraps once an orbit, so 3546 is one event
+# behind 0
+ORBIT = 3564
+
+
+def orbit_id(bunch):
+    return bunch % ORBIT
+
+
+def orbit_events(rng, phase, deposit_ids, cluster_ids):
+    for group in range(GROUPS):
+        for bunch in deposit_ids[group]:
+            phase.deposit(group, deposit_header(orbit_id(bunch)))
+            for flit in filled_event(rng, rng.sample(range(RINGS), 4), 0, 3000, 40, phi_limit=12):
+                phase.deposit(group, flit)
+    for bunch in cluster_ids:
+        phase.cluster(cluster_header(orbit_id(bunch)))
+        for flit in random_clusters(rng, rng.randint(3, 30)):
+            phase.cluster(flit)
+
+
+def run_orbit():
+    run = Run("orbit", 112)
+    run.random_tables(0x1000, 0x8000)
+    rng = run.rng
+    events = [3492 + 18 * event for event in range(9)]
+
+    # phase 0: up to the orbit wrap, then the reset falls between the deposit header
+    # 3546 and its cluster header
+    phase = Phase()
+    orbit_events(rng, phase, [events[0:4]] * GROUPS, events[0:3])
+    run.phases.append(phase)
+
+    # phase 1: clusters resume at 3546 and deposits at 0, so cluster event 3546 is one
+    # event behind; stream 2 first sends a stale event 3546 and stream 3 the stale
+    # events 3510 to 3546, all behind 0 across the wrap
+    phase = Phase()
+    deposit_ids = [events[4:8]] * GROUPS
+    deposit_ids[2] = events[3:8]
+    deposit_ids[3] = events[1:8]
+    orbit_events(rng, phase, deposit_ids, events[3:8])
+    run.phases.append(phase)
+
+    # phase 2: the cluster stream skips event 3546, so density event 3546 is one event
+    # behind cluster event 0
+    phase = Phase()
+    orbit_events(rng, phase, [events[1:8]] * GROUPS, events[1:3] + events[4:8])
+    run.phases.append(phase)
+    return run
+
+
 def traffic_phase(rng, base, events, interrupted=False, deposit_count=200, cluster_count=120):
     phase = Phase(interrupted)
     for event in range(events):
@@ -710,7 +761,7 @@ def run_zero():
 
 RUNS = (run_single_bin, run_alternating, run_workload, run_directed, run_realign,
         run_reset_core, run_reset_cfg, run_reset_min, run_registers, run_random,
-        run_zero)
+        run_zero, run_orbit)
 
 
 # expected results
