@@ -74,10 +74,10 @@ fix taken for each.
      - Coarse M7 straps join M6 and M8. M5 straps at half pitch over the SRAMs, SRAM clocks gated by use.
      - sign-off ``grid`` and ``ir``, CI check for an unconnected supply
    * - R9
-     - Back to back (385 cycles) with 256 clusters, the density table is held about 403 cycles an event, so the
-       inputs stall. The plan claimed no stall.
+     - Back to back (385 cycles) with 256 clusters, the density table is held 409 cycles an event and the next
+       swap waits for it, so the inputs stall. The plan claimed no stall.
      - minor
-     - The sustained limit of about 403 cycles an event is stated, inside the 506 required.
+     - The sustained limit of 412 cycles an event is stated, inside the 506 required.
      - ``test=workload``, ``FIGURE input_stall_cycles``
    * - R10
      - P = 13 with values 0 to 12. floor((s[5] + s[6]) / 2) gives 5, but the median is 6.

@@ -123,9 +123,10 @@ Event framing and bunch IDs
 ===========================
 
 Every stream is a sequence of events. An event is a header followed by its data flits, and
-the next header ends it. The header carries the 12-bit bunch ID of the event, which
-advances by 18 modulo 3564 from one event to the next in normal operation. This framing follows the
-front-end readout in *The front-end (Level-0) electronics interface module for the LHCb RICH
+the next header ends it. An event may hold any number of data flits. A deposit event beyond
+384 deposits only takes longer. The header carries the 12-bit bunch ID of the event, which
+advances by 18 modulo 3564 from one event to the next in normal operation. This framing
+follows the front-end readout in *The front-end (Level-0) electronics interface module for the LHCb RICH
 detectors* (Section 2.2, Pixel Interface FPGA), where header words with the event
 identifiers are added to every event, and in the *LHCb RICH L-0 Interface Module Reference
 Manual* (Sections 3.4, PINT, and 3.5, TTCrx), where the 12-bit bunch crossing ID is added to
@@ -232,8 +233,9 @@ cluster beyond the 256th of one event is discarded, counted in ``CLUSTER_OVERFLO
 and reported by bit 13 of its event's header. It never stalls ``cin``.
 
 ``cout_valid`` is high for exactly these flits, and there is no back-pressure, so the sink
-must take a flit in every cycle in which ``cout_valid`` is high. The sink must not rely on
-the flits of one event being in consecutive cycles.
+must take a flit in every cycle in which ``cout_valid`` is high. The first cluster flit of an
+event comes six cycles after its header, and the others follow one a cycle. The sink must
+not rely on the flits of one event being in consecutive cycles.
 
 A cluster flit whose corrected energy is zero is not sent. Release 1.3 made that change
 (ECO 1) in metal on its base layers; from release 1.4 the base layers carry it.
@@ -249,17 +251,19 @@ cluster, corrected energy 0                  sent                not sent
 ``cout_valid`` stays low in the cycle in which such a cluster would have been sent,
 and ``cout_data`` still shows the flit there. The test is made on cluster flits alone (bit 63
 low), because a header with bunch ID 0 and no flags also has [15:0] at zero. An event whose
-clusters all correct to zero therefore sends its header alone, and the next event's header
-can follow a suppressed cluster in the next cycle. The flits that are sent keep their order
-and their cycles, the correction latency is unchanged, and no status counter changes,
-because none counts output flits.
+clusters all correct to zero therefore sends its header alone. The next event's header comes
+at least 151 cycles after the last flit of an event, sent or not, because the next
+correction waits for a readout that starts only after this one frees the density table. The
+flits that are sent keep their order and their cycles, the correction latency is unchanged,
+and no status counter changes, because none counts output flits.
 
 The correction of an event can start only when its densities are complete and the cluster
 header of the next event has closed its cluster event. A cluster stream that stops without
 that header keeps the density table held, and the deposit streams then stop at their next
 swap. Deposit and cluster events must therefore arrive at the same average rate, which is
-at most one event every 403 cycles with 256 clusters an event and one every 506 cycles in
-normal operation.
+one event every 506 cycles in normal operation and at most one event every 412 cycles with
+384 deposits on each stream and 256 clusters an event. The specification gives the limit
+for other event sizes (section Schedule and sustained limit).
 
 Register port
 =============
@@ -316,7 +320,8 @@ unused.
 =======  ======================  ============================================================
 Bit      ``STATUS`` field        Meaning when 1, or value
 =======  ======================  ============================================================
-[0]      bank clearing           the banks are being cleared after a core reset
+[0]      bank clearing           1 during a core reset and the 128 cycles of bank clearing
+                                 after it
 [1]      deposit event open      a deposit event has opened since the last core reset
 [2]      density table held      a readout, median or correction owns the density table
 [3]      correction running      corrected clusters are being sent
@@ -324,7 +329,8 @@ Bit      ``STATUS`` field        Meaning when 1, or value
 =======  ======================  ============================================================
 
 Every counter counts by one for each event named below and wraps modulo 2^32. Counters are
-cleared only by the core reset.
+cleared only by the core reset. A counter increments two ``clk`` cycles after the edge at
+which the block decides the event that it counts.
 
 ================================  ================================================================
 Counter                           Counts
@@ -347,8 +353,9 @@ Resets
 ``rst_n`` resets the core and ``cfg_rst_n`` the configuration side of the register port. Both
 are active low and asynchronous to the clocks, and each is sampled on its own clock, so its
 assertion and release both take effect at a clock edge. Both clocks must run while either
-reset is held. At power-up both resets must be applied. A reset alone assumes that the
-other domain has been reset since power-up.
+reset is held. Either clock may stop while neither reset is held. The logic on it holds its
+state, and a register transfer completes once both clocks run. At power-up both resets must
+be applied. A reset alone assumes that the other domain has been reset since power-up.
 
 ==============  ==========================  ==================================================
 Reset           Minimum low time            Reason
@@ -392,11 +399,14 @@ change of ``rst_n``.
 - ``cin_ready`` rises within 6 ``clk`` cycles after ``rst_n`` rises. ``dep<g>_ready`` stays low
   while the banks are cleared and rises within 140 ``clk`` cycles after ``rst_n`` rises.
 
+In a configuration reset, ``reg_ack`` falls after the second or third ``cfg_clk`` edge after
+``cfg_rst_n`` falls.
+
 A configuration reset abandons a transfer in progress. A table write in flight is made
 once or not at all, and read data in flight is lost. A ``reg_req`` that is still high when the
-reset ends is taken as a new transfer. When both resets are applied together, both domains
-are cleared as above, they may be released in either order, and the port is idle when both
-have ended.
+reset ends is taken as a new transfer, and ``reg_ack`` rises within 16 ``cfg_clk`` cycles of
+the end of the reset. When both resets are applied together, both domains are cleared as
+above, they may be released in either order, and the port is idle when both have ended.
 
 Requests that meet
 ==================
@@ -440,8 +450,9 @@ Requests that meet
      - Discarded, counted and flagged in bit 13 of the output header. ``cin`` is not
        stalled.
    * - register access during a core reset
-     - Not started while the reset is held, and made once after it ends. A counter then
-       reads its count since the reset.
+     - Not started while the reset is held, and made once, within 12 ``clk`` cycles after
+       ``rst_n`` rises, so a ``STATUS`` read requested during the reset shows bit 0 set. A
+       counter then reads its count since the reset.
    * - register access during a configuration reset
      - Abandoned. A write is made once or not at all.
    * - core reset while an event is being output
@@ -449,6 +460,6 @@ Requests that meet
    * - two or more streams behind at one deposit swap
      - All of them drop their events in the same compare.
 
-A set of ``DENSITY`` reads holds the values of one event when ``STATUS[2]`` reads 0 before
-the set and ``DEPOSIT_EVENTS`` reads the same value before and after it, because every
-readout starts at a deposit swap that opens an event.
+A set of ``DENSITY`` reads holds the values of one event when ``DEPOSIT_EVENTS`` reads the
+same value, 2 or more, before and after the set, and ``STATUS[2]`` reads 0 after the first of
+those reads and before the set.

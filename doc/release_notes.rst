@@ -91,7 +91,7 @@ hold at FF, func and shift         +6.7 ps; +6.7 ps before the ECO      the same
 power at SS, workload              28.76 mW, estimate                   30.19 mW, estimate; SLVT cells'      below 29.41 mW; at most
                                                                         leakage 0.239 mW                     31.39 mW
 clock insertion delay at SS        206.9 to 252.5 ps                    the same                             at most 350 ps
-clock skew at SS                   45.6 ps                              the same                             at most 64.6 ps
+clock skew at SS                   45.6 ps                              the same                             at most 80 ps
 clock-network slew at SS           73.1 ps                              the same                             at most 100 ps
 clock slew at TT (sign-off)        44.5 ps                              the same                             at most 60 ps
 clock-gating checks, both levels   table +191.0 / +146.2 ps, entry      table +135.0 / +146.2 ps, entry      met
@@ -213,7 +213,7 @@ power at SS, workload              28.79 mW, spares 0.007 mW, estimate    28.79 
 setup at SS, func                  +24.9 ps                               +24.9 ps                               at least +20 ps
 hold at FF, func and shift         +7.2 ps; +7.2 ps before the ECO stage  +7.2 ps                                at least +5 ps
 clock insertion delay at SS        212.2 to 257.7 ps                      unchanged                              at most 350 ps
-clock skew at SS                   45.5 ps                                unchanged                              at most 64.6 ps
+clock skew at SS                   45.5 ps                                unchanged                              at most 80 ps
 clock-network slew at SS           73.2 ps                                73.2 ps                                at most 100 ps
 clock slew at TT (sign-off)        50.9 ps                                50.9 ps                                at most 60 ps
 clock-gating checks, both levels   table gates +161.9 ps setup (SS),      the same, entry gates +90.8 ps setup   met

@@ -171,18 +171,20 @@ The correction reads one cluster a cycle from the closed RAM. For each cluster,
 The area table has 64 entries of 10 bits with 4 fractional bits. The product has 24 bits
 with 6 fractional bits, so adding 32 and shifting by 6 rounds half up to an integer. The
 subtrahend reaches 261,872 at the largest area and density, so it is kept at 18 bits and the
-compare with the 16-bit energy is made at 18 bits. From the cluster RAM read edge to the
-output register the pipeline takes 5 cycles, within the limit of 7.
+compare with the 16-bit energy is made at 18 bits. A cluster flit is on ``cout_data`` 6
+cycles after the cycle in which its read address is at the cluster RAM, within the limit of
+7. The first cluster flit of an event therefore follows its header by 6 cycles.
 
-=====  ==============================================================
-Stage  Action
-=====  ==============================================================
-1      cluster RAM read
-2      area lookup by footprint code, density lookup by {group, ring}
-3      10 x 14 multiply
-4      add 32, shift by 6, compare at 18 bits
-5      subtract or clamp, merge into the flit, ``cout_data`` register
-=====  ==============================================================
+=====  ==================  ========================================================
+Stage  Register            Action
+=====  ==================  ========================================================
+1      RAM output          cluster RAM read
+2      ``s1_data_q``       read word registered
+3      ``s2_*_q``          area lookup by footprint code, density lookup by {group, ring}
+4      ``s3_product_q``    10 x 14 multiply
+5      ``s4_*_q``          add 32, shift by 6
+6      ``cout_data_q``     compare at 18 bits, subtract or clamp, merge into the flit
+=====  ==================  ========================================================
 
 Event schedule and interlocks
 =============================
@@ -230,23 +232,37 @@ order, and each side can be at most one event ahead of the correction.
 Schedule and sustained limit
 ----------------------------
 
-=================================================  ==========================================
-Step, nominal event (384 deposits, 256 clusters)   Cycles after the deposit swap of event k
-=================================================  ==========================================
-deposits of event k+1 accepted                     1 to 384
-readout of event k, 128 rings, idle banks clear    1 to 133
-densities of event k complete                      about 142
-correction of event k, up to 256 clusters          about 142 to 403
-next deposit swap                                  506
-=================================================  ==========================================
+The table counts cycles from the edge at which the last header that closes event k is
+taken at its port, for an event of 384 deposits a stream and 256 clusters whose barrier does
+not wait. The figures are those of the RTL, and they are the same at 889 and 833 ps and at
+12 and 16 phi columns.
 
-An event holds the density table from the start of its readout to the end of its
-correction, which is about 147 + N cycles for N clusters and about 403 cycles with 256
-clusters. The next deposit swap cannot be taken before the table is free, so the sustained
-limit is about 403 cycles an event with full cluster events. The deposit side alone needs
-about 390 cycles an event (384 deposits and a few cycles for the barrier). At the required
-506 cycles both leave about 100 cycles of margin. Events offered back to back (385 cycles)
-with 256 clusters each are held at every barrier, by about 18 cycles an event.
+=================================================  ==============
+Step                                               Cycles
+=================================================  ==============
+deposit swap, event k closes and event k+1 opens   3
+deposits of event k+1 accepted                     1 to 384
+readout of event k, 128 rings, idle banks cleared  4 to 136
+densities of event k complete                      146
+output header of event k                           150
+first cluster flit                                 156
+last cluster flit                                  411
+density table free                                 412
+next deposit swap, at the earliest                 415
+header that closes event k+1, normal operation     506
+=================================================  ==============
+
+An event holds the density table from its deposit swap to the end of its correction, which
+is 153 + N cycles for N clusters from 1 to 256 and 148 cycles for an event without clusters.
+The next deposit swap is taken 3 cycles after the table is free. The deposit side needs
+D + 5 cycles an event for D deposits a stream. Events offered back to back therefore take
+the larger of D + 5 and 156 + N cycles an event, with 151 in place of 156 + N when N is 0
+and N counted up to 256. With 384
+deposits and 256 clusters that is 412 cycles an event, the sustained limit. The deposit
+side alone takes 389 cycles an event, and events without deposits or clusters take 151. At
+the required 506 cycles the limit leaves 94 cycles of margin. Events offered back to back
+(385 cycles a stream) with 256 clusters each are held at every barrier, by 27 cycles an
+event, and nothing is lost.
 
 A missing cluster event keeps the density table held. The deposit streams then stop at
 their next barrier until the cluster stream delivers the header that closes the waiting
@@ -307,6 +323,7 @@ density, reciprocal and area tables        3      table write (``product_valid_q
 each table entry, below its table gate     224    table write and the entry's address decode
 status counters                            1      any increment, or ``core_reset``
 sort, density and correction pipelines     3      any stage valid, or ``core_reset``
+readout data flops                         1      readout running
 =========================================  =====  ================================================
 
 A gate that serves state flops (valid flags, counters, control) has the synchronous reset
@@ -467,8 +484,8 @@ spare against the 350 ps limit           40 ps
 =======================================  ========
 
 Every sink passes exactly one gate level, or an ungated branch balanced to the same delay,
-except the table entries. Four gates (status counters and the three pipelines) sit at trunk
-taps, and the tree below each is built and balanced with the rest. Each SRAM port gate drives
+except the table entries. Five gates (status counters, the readout data gate and the sort,
+density and correction pipelines) sit at trunk taps, and the tree below each is built and balanced with the rest. Each SRAM port gate drives
 only its own clock pin (25 fF), so a bank adds no load to a common leaf. Skew is measured
 again after the SRAM clock pins are attached.
 
@@ -726,21 +743,21 @@ register-port crossings). ``constraints/gen_grades.py`` writes each grade's ``fu
 ``design_1200.json`` from ``design.json``, so the two constraint sets differ only in these
 figures; ``make grades`` fails when a committed file differs from its output.
 
-======================================  ==================  ==================
-Budget                                  1.125 GHz (``puc``)  1.2 GHz (``puc_1200``)
-======================================  ==================  ==================
-``clk`` period                          889 ps              833 ps
-setup and hold uncertainty              27 and 8 ps         27 and 8 ps
-deposits, in and out                    400 ps              400 ps
-clusters in, in and out                 355 ps              355 ps
-corrected clusters, out                 445 ps              445 ps
-register port on ``cfg_clk`` at 5.0 ns  2.0 ns              2.0 ns
-reset pin and register-port bounds      889 ps              833 ps
-scan shift, both clocks                 10 ns               10 ns
-SRAM power added per instance           1.5 and 2.0 mW      1.6 and 2.13 mW
-power at SS on the workload             below 29.41 mW      at most 31.39 mW
-setup slack at SS                       at least +20 ps     at least +10 ps
-======================================  ==================  ==================
+======================================  =====================  ======================
+Budget                                  1.125 GHz (``puc``)    1.2 GHz (``puc_1200``)
+======================================  =====================  ======================
+``clk`` period                          889 ps                 833 ps
+setup and hold uncertainty              27 and 8 ps            27 and 8 ps
+deposits, in and out                    400 ps                 400 ps
+clusters in, in and out                 355 ps                 355 ps
+corrected clusters, out                 445 ps                 445 ps
+register port on ``cfg_clk`` at 5.0 ns  2.0 ns                 2.0 ns
+reset pin and register-port bounds      889 ps                 833 ps
+scan shift, both clocks                 10 ns                  10 ns
+SRAM power added per instance           1.5 and 2.0 mW         1.6 and 2.13 mW
+power at SS on the workload             below 29.41 mW         at most 31.39 mW
+setup slack at SS                       at least +20 ps        at least +10 ps
+======================================  =====================  ======================
 
 The port budgets stay in picoseconds, because the logic beside the block takes the same
 time on the same silicon in either grade, so the faster grade drops into the chip without

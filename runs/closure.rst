@@ -103,7 +103,7 @@ with extracted parasitics; clock figures are ``scripts/clock_check.tcl`` at SS o
 register and SRAM clock pin.
 
 ====================================  =============  =============  ==============  ==============
-Figure                                base, 6_final  clean-3, 7_eco clean-5, 7_eco  clean-8, 7_eco
+Figure                                base, 6_final  clean-3 7_eco  clean-5, 7_eco  clean-8, 7_eco
 ====================================  =============  =============  ==============  ==============
 ECO cells                             -              43             0 new,          0 new,
                                                                     2 swapped       2 swapped

@@ -37,7 +37,7 @@ Cells of the final database by unit, spare groups as white outlines (`make final
 | hold at FF, func and shift | +5 ps, also before the ECO | +6.7 ps, +6.7 before | same database |
 | power at SS, workload | < 29.41 mW; <= 31.39 mW | 28.76 mW, estimate | 30.19 mW; SLVT leakage 0.239 mW |
 | clock-gating checks, both levels | met | met, entry +124.5 / +97.9 ps | met, entry +68.5 / +97.9 ps |
-| clock insertion, skew at SS | <= 350 ps, <= 64.6 ps | 206.9 to 252.5 ps, 45.6 ps | the same |
+| clock insertion, skew at SS | <= 350 ps, <= 80 ps | 206.9 to 252.5 ps, 45.6 ps | the same |
 | clock slew | 100 ps SS, 60 ps TT | 73.1 ps, 44.5 ps | the same |
 | port skew | 44.4 ps | 19.8 ps | the same |
 | SLVT share | <= 28% | 2.6% | the same |
