@@ -169,6 +169,7 @@ IDs of streams 0 to 3      Outcome
 100, 118, 118, 118         stream 0 is behind by 18 and drops event 100. Its next header
                            is 118 and event 118 opens with mismatch 0.
 4090, 12, 12, 12           (12 - 4090) mod 4096 = 18, so stream 0 is behind and drops
+                           event 4090
 3546, 0, 0, 0              (0 - 3546) mod 3564 = 18, so stream 0 is behind and drops
                            event 3546. Its next header is 0 and event 0 opens with
                            mismatch 0.

@@ -847,7 +847,16 @@ Release  Commit       Change and reason
                       the metal-only change of 1.3 is now in the base layers
 1.4      ``9c2751a``  the sort at two compare-exchange layers a stage, five stages instead
                       of four, for the 833 ps period of the 1.2 GHz grade
+1.5      ``3908e98``  two bunch IDs below 3564 compared modulo 3564 in ``event_control``,
+                      so that an event one to three events behind across the orbit wrap is
+                      dropped, as in ``test=orbit``
 =======  ===========  ====================================================================
+
+The reason for the 1.5 change is the bunch counter of the TTC receiver, which returns to 0
+once an orbit of 3564 crossings (*LHCb RICH L-0 Interface Module Reference Manual*, Section
+3.5, TTCrx). Compared modulo 4096, the event after 3546, which is 0, was 550 ahead rather than
+18, so an event behind across the wrap was paired with the mismatch bit. The ``orbit`` run of
+the locked testbench fails on the 1.4 RTL and passes on 1.5.
 
 The reason for the 1.4 sort change is the first placed trial at 833 ps (``runs/trial_1200.rst``):
 the sort's stages of three layers missed by up to 20.7 ps on 164 endpoints. At two layers a
@@ -864,8 +873,10 @@ writes of an event, though one entry changes. The 1.0 and 1.1 table units are co
 
 In release 1.3, ECO 1 was kept as a patch in ``eco/`` with its model, testbench and case
 changes, so that ``rtl/`` still built the base. From 1.4 the RTL, model, testbench and cases
-carry it, so that the next full-layer build describes the part that ships, and the patch,
-its configuration and its make targets are gone; release 1.3 rebuilds from its commit. Its
+carry it, so that the next full-layer build describes the part that ships. The patches, the
+script and the configuration stay in ``eco/``, ``signoff/puc_eco1.toml`` and
+``tests/eco1_cross/`` as they run at commit ``8f6a2b5``, outside the build and CI; release 1.3
+rebuilds from that commit. Its
 reason is the output link: a cluster whose corrected
 energy is zero carries no energy for the trigger, yet takes a cycle of the link and of the
 sink's input, so it is dropped at the source. The test is

@@ -1,6 +1,12 @@
 # macros, ports and crossings of the block, shared by both speed grades; each grade's own
 # file names its mode constraints, from constraints/grades.tsv
 
+# bunch IDs of 3564 or more and across both wraps, where the locked bench has no pairing case
+[[extra_bench]]
+top = "id_pairing_tb"
+files = ["tests/id_pairing/id_pairing_tb.sv"]
+plusargs = ["+test=id_pairing"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
