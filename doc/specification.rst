@@ -928,6 +928,11 @@ back to back, a subtrahend exactly equal to the energy (energy 100, area 256, de
 header with bunch ID 0 and no flags, and a core reset in mid-event with zero clusters in the
 pipeline. The model and cases leave out every cluster flit corrected to zero.
 
+A second testbench, ``tests/id_pairing``, drives bunch IDs of 3564 or more and IDs on both
+sides of the 3564 and 4096 wraps at the deposit swap and at pairing, where the two moduli
+decide differently, and checks every output flit and counter. Sign-off's coverage and mutation
+checks run it beside the locked testbench.
+
 The workload run gives the activity for power analysis. Sign-off runs the testbench on RTL
 and netlists. The project's own scripts cover the scan shift through every chain
 (``scripts/scan_shift/``), a four-state Icarus run in which no control output is unknown

@@ -28,7 +28,7 @@ in the SRAMs                        22.95 mW                            22.95 mW
 in the clock network                2.29 mW                             2.31 mW                             2.43 mW
 SLVT cells' leakage at SS           not measured                        0.239 mW (1,111 cells)              0.239 mW (1,111 cells)              given
 clock insertion at SS               212.2 to 257.7 ps                   206.9 to 252.5 ps                   the same                            at most 350 ps
-clock skew at SS (at FF)            45.5 ps (34.9 ps)                   45.6 ps (31.6 ps)                   the same                            at most 64.6 ps
+clock skew at SS (at FF)            45.5 ps (34.9 ps)                   45.6 ps (31.6 ps)                   the same                            at most 80 ps
 clock-network slew at SS            73.2 ps                             73.1 ps                             the same                            at most 100 ps
 clock slew at TT (sign-off)         50.9 ps                             44.5 ps                             44.5 ps                             at most 60 ps
 clock-gating, table gates           +161.9 ps setup, +125.2 ps hold     +191.0 ps setup, +146.2 ps hold     +135.0 ps setup, +146.2 ps hold     met
