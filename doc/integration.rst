@@ -6,16 +6,17 @@ Celestite-PUC is delivered as one hard macro, ``puc``, for each of the twelve ph
 the trigger backend chip. Every slice is the same layout and is placed on the chip's clock
 spine with its core clock pin over the spine tap. This document covers what the chip level
 needs to place, connect, time and power the macro. Port behaviour is in the interface
-document and the internal design in the specification. This is release 1.4, and every
-figure here comes from its release run clean-19 (commit 2017e04), unless another run is
-named. Release 1.4 is one layout in two speed grades: the same database is signed off at
+document and the internal design in the specification. This is release 1.5, and every
+figure here comes from its release run clean-22 (commit 21e2975), unless another run is
+named. Release 1.5 is one layout in two speed grades: the same database is signed off at
 1.125 GHz (``clk`` at 889 ps, level ``puc``) and at 1.2 GHz (``clk`` at 833 ps, level
 ``puc_1200``), so both grades share one set of masks, one abstract and one place in the
 chip's floorplan. ECO 1's function, made in metal in release 1.3, is now in the base layers:
 ``cout_valid`` stays low for a cluster flit corrected to zero (interface document, section
-Corrected-cluster output). Releases 1.3 (commit 8f6a2b5), 1.2 (commit 8bd3ead), 1.1 (commit
-4b4d73c) and 1.0 (commit fb9afa0) had other outlines, and the release notes list what
-changed for the chip.
+Corrected-cluster output). An event behind across the orbit wrap of the bunch counter is
+dropped (interface document, section Event framing and bunch IDs). Releases 1.4 (commit
+2017e04), 1.3 (commit 8f6a2b5), 1.2 (commit 8bd3ead), 1.1 (commit 4b4d73c) and 1.0 (commit
+fb9afa0) had other outlines, and the release notes list what changed for the chip.
 
 Speed grades
 ============
@@ -35,18 +36,18 @@ corrected clusters, out                 445 ps               445 ps
 register port on ``cfg_clk`` at 5.0 ns  2.0 ns               2.0 ns
 scan shift, both clocks                 10 ns                10 ns
 SRAM power added per instance           1.5 and 2.0 mW       1.6 and 2.13 mW
-power at SS, workload                   28.76 mW             30.19 mW
-setup margin at SS                      +80.3 ps             +24.3 ps
-hold margin at FF                       +6.7 ps              +6.7 ps
+power at SS, workload                   28.93 mW             30.37 mW
+setup margin at SS                      +81.1 ps             +25.1 ps
+hold margin at FF                       +7.9 ps              +7.9 ps
 ======================================  ===================  =====================
 
 Outline and pins
 ================
 
-The die is 169.53 um by 114.36 um (19,387 um2), with the core of 165.46 um by 110.16 um
+The die is 170.40 um by 114.94 um (19,585 um2), with the core of 166.32 um by 110.70 um
 (3:2) inside a 2 um margin. It follows from the netlist and the spare cells at 52% starting
-utilization, and is 0.14 um narrower and 0.09 um lower than that of 1.3. The abstract ``puc.lef`` is the source for the exact pin
-positions, layers and obstructions. The pins sit on the edges that face their neighbours
+utilization, and is 0.87 um wider and 0.58 um taller than that of 1.4. The abstract
+``puc.lef`` is the source for the exact pin positions, layers and obstructions. The pins sit on the edges that face their neighbours
 in the slice's data flow.
 
 ==========  =================================================  ==============================
@@ -65,7 +66,8 @@ southwest   ``clk``, 0.5 um from the west core edge             M5
 Every output, every data input and every scan input has a ``BUFx2`` of its own within 40 um
 of its pin, so the port's load and drive are those of that buffer. The names, edges and
 layers of the pins are those of 1.0 to 1.2. Their positions along the edges follow the new
-outline, so they come from the 1.4 ``puc.lef``, the same for both grades. ``clk`` enters the tree's port buffer at its pin,
+outline, so they come from the 1.5 ``puc.lef``, the same for both grades. ``clk`` enters the
+tree's port buffer at its pin,
 ``scan_en`` the root buffer of its tree, and ``scan_mode``, which is static, drives its gates
 directly.
 Signals and clocks of the block use M1 to M7, and M8 and M9 carry its power mesh. The
@@ -94,12 +96,12 @@ M1/M2  0.018 um  0.54 um   0         rails along the rows
 The chip's mesh must connect to every M9 strap of the block. The static IR-drop limit of
 the specification is 3% of 0.63 V (18.9 mV) per rail inside the block, fed at its M9 pins,
 with 1.5 mW added for each bank SRAM and 2.0 mW for each cluster SRAM on top of their
-Liberty power; at 1.2 GHz the adders are 1.6 and 2.13 mW. The block measured 2.13% (13.4 mV)
-at 1.125 GHz and 2.25% (14.2 mV) at 1.2 GHz in clean-19. That is the block's share only. The
+Liberty power; at 1.2 GHz the adders are 1.6 and 2.13 mW. The block measured 2.20% (13.8 mV)
+at 1.125 GHz and 2.32% (14.6 mV) at 1.2 GHz in clean-22. That is the block's share only. The
 chip's own drop down to those pins comes on top, so the chip budget must leave room for it.
 
 Power and IR drop are estimates. Both rest on the abstract SRAM views, whose Liberty is
-typical only, and the power figures (28.76 mW at 1.125 GHz and 30.19 mW at 1.2 GHz, at SS
+typical only, and the power figures (28.93 mW at 1.125 GHz and 30.37 mW at 1.2 GHz, at SS
 in the workload run at each grade's period) are static
 estimate from the testbench's activity.
 
@@ -114,13 +116,13 @@ flops, which pass a table gate and an entry gate, on a branch balanced with the 
 ==================================  =================  =================
 Core clock at the clk pin           SS                 FF
 ==================================  =================  =================
-insertion delay, register and SRAM  206.9 to 252.5 ps  141.1 to 172.8 ps
-skew over those pins                45.6 ps            31.6 ps
+insertion delay, register and SRAM  240.2 to 286.1 ps  155.9 to 197.2 ps
+skew over those pins                45.9 ps            41.3 ps
 ==================================  =================  =================
 
 These are the late arrivals of the rising edge with extracted parasitics, measured by
 ``scripts/clock_check.tcl`` with the SDC's ``BUFx2`` driving the ``clk`` pin. The Liberty
-models, which leave the driver to the chip, give 164.9 to 240.2 ps at SS and 115.0 to 166.5 ps
+models, which leave the driver to the chip, give 192.8 to 273.8 ps at SS and 128.1 to 191.0 ps
 at FF from the ``clk`` pin, and carry that insertion delay in their arcs. The chip
 therefore balances the spine to the ``clk`` pin of each slice and times the slices by their
 models with propagated clocks. OpenSTA takes a model's insertion delay out of its
@@ -131,11 +133,12 @@ slice. The port budgets of the SDC count from the mean clock arrival at the regi
 reference register is named in each written SDC), so a budget seen at the chip level is the
 pin budget minus that mean insertion delay.
 
-Hold at FF keeps +6.7 ps beyond the 8 ps clock uncertainty in both modes and both grades, and
-setup at SS +80.3 ps at 889 ps and +24.3 ps at 833 ps beyond 27 ps (sign-off, extracted
+Hold at FF keeps +7.9 ps beyond the 8 ps clock uncertainty in both modes and both grades, and
+setup at SS +81.1 ps at 889 ps and +25.1 ps at 833 ps beyond 27 ps (sign-off, extracted
 parasitics, with the specification's port budgets). The worst setup path of both grades is
-from ``u_correction.s2_area_q[1]`` to ``u_correction.s3_product_q[13]``, inside the block; the
-worst hold path is from ``reg_wdata[9]`` to ``u_register_port.host_wdata_q[9]``. These margins are what
+from ``u_acc0.u_bank1.u_macro/rdata_out[41]`` to ``u_acc0.u_bank1.u_macro/wdata_in[63]``, inside
+the block, on the typical-only SRAM view; the worst hold path is from ``scan_in[14]`` to
+``u_status_counters.counter_q[9][26]``. These margins are what
 the chip may spend on interface paths, for example on a difference of clock arrival between
 a slice's ``clk`` pin and its neighbour's.
 
@@ -219,8 +222,8 @@ up to 248 ps late (measured on the views of 1.0).
 ``make model-check`` places each model in a small context, with an ideal clock at the
 block's ``clk`` pin and the specification's budgets at its pins, and compares every port's
 setup, hold and clock-to-output with the flat timing of the database at the same corner, and
-``make model-check-1200`` does the same under the 1.2 GHz constraints (worst difference 3.6 ps
-under both in clean-19). It
+``make model-check-1200`` does the same under the 1.2 GHz constraints (worst difference 3.5 ps
+under both in clean-22). It
 allows 5 ps: 1.3 ps of OCV on the load part of the port buffer, 0.1 ps of table
 interpolation and 3.5 ps for the resistance of a port net of up to 5 fF, which a lumped
 Liberty load leaves out. ``make signoff`` runs it. ``make bad-views`` shows it failing on a
@@ -231,8 +234,8 @@ one written with both corners loaded (494 of 684 over at FF, clock-to-output off
 Spare cells and later changes
 =============================
 
-The base layers hold 46 spare groups of 17 cells (specification, section Spare cells), 1.82%
-of the placed cells, every logic cell within 17.37 um of a group, and all 782 spare cells are
+The base layers hold 48 spare groups of 17 cells (specification, section Spare cells), 1.83%
+of the placed cells, every logic cell within 16.61 um of a group, and all 816 spare cells are
 free. A later functional change can be made as ECO 1 was in release 1.3, in the metal and via
 layers only, and keeps the block's outline, pins, abstract and clock tree. Its timing views
 and its power then change and come with it. The spare flops are on no scan chain, so the
@@ -247,5 +250,5 @@ Known limits
   register in shift.
 - The model check compares the ``func`` mode only, in each grade, and leaves out the resets, which the block
   bounds by a maximum delay to their synchronizers while the model holds plain setup arcs.
-- DRC is judged on the windows that sign-off draws, and on the 1.4 layout also by seeded
+- DRC is judged on the windows that sign-off draws, and on the 1.5 layout also by seeded
   draws and the project's clip check (``runs/drc_coverage.rst``).

@@ -2,6 +2,119 @@
 Celestite-PUC releases
 ======================
 
+Release 1.5
+===========
+
+Release 1.5 of ``puc`` replaces release 1.4 (commit ``2017e04``, run ``clean-19``). It keeps the
+two speed grades on one layout and changes one function: bunch IDs are compared across the
+orbit wrap. The bunch counter returns to 0 once an orbit of 3564 crossings, so the event after
+3546 is 0. Release 1.4 took ID differences modulo 4096, so an event one to three events behind
+across the wrap was paired with the mismatch bit instead of dropped. Two IDs below 3564 are
+now compared modulo 3564, and any other pair modulo 4096, at the deposit swap and at pairing.
+
+Both grades are signed off by run ``clean-22``, one ``make signoff`` in a clean checkout of
+commit ``21e2975``, run to the end in 89 minutes. It rebuilt every stage under the 1.2 GHz
+constraints, ran the ECO stage and wrote the views, and gave **SIGNOFF PASS** for
+``signoff/puc.toml`` (29 checks passed, 10 of 10 planted faults caught) and for
+``signoff/puc_1200.toml`` (28 passed), each with ``--record``. Every project check of the
+target passed. ``signoff run --release`` gave SIGNOFF PASS on both, with 30 and 29 checks
+passed and the figures compared against ``runs/signoff.csv`` (runs ``release-22`` and
+``release-1200-22``). ``runs/release_1_5.rst`` sets every figure of both grades against
+1.4.
+
+Release 1.4 rebuilds from commit ``2017e04`` and release 1.3 from ``8f6a2b5``: check out the
+commit, link ``build/`` to an empty folder and run ``make signoff``.
+
+What changes for the chip
+-------------------------
+
+===============================  ====================================================  ====================================================
+Item                             1.4                                                   1.5
+===============================  ====================================================  ====================================================
+footprint                        169.53 x 114.36 um (19,387 um2)                       170.40 x 114.94 um (19,585 um2), from the 1.5
+                                                                                       ``puc.lef``
+pin names, edges and layers      as in the integration notes                           unchanged
+pin positions along the edges    from the 1.4 ``puc.lef``                              from the 1.5 ``puc.lef``
+event behind across the wrap     paired with header bit 12 set (3546 against 0)        dropped (``DEPOSIT_EVENT_DROPS[g]``,
+                                                                                       ``CLUSTER_EVENT_DROPS``) or released
+                                                                                       (``DENSITY_EVENT_RELEASES``)
+``clk`` period, port budgets     889 or 833 ps, specification, Timing budgets          unchanged
+clock insertion at SS            206.9 to 252.5 ps                                     240.2 to 286.1 ps
+hold margin at FF                +6.7 ps                                               +7.9 ps
+setup margin at SS               +80.3 ps at 889 ps, +24.3 ps at 833 ps                +81.1 ps at 889 ps, +25.1 ps at 833 ps
+power at SS, workload            28.76 mW at 1.125 GHz, 30.19 mW at 1.2 GHz            28.93 mW at 1.125 GHz, 30.37 mW at 1.2 GHz
+scan chain order                 in ``puc_scan_chains.json``                           rebuilt, in the new ``puc_scan_chains.json``
+===============================  ====================================================  ====================================================
+
+Changes
+-------
+
+- ``rtl/event_control.sv`` and ``model/puc_model.py``: ``is_behind`` compares two IDs below 3564
+  modulo 3564 (commit ``3908e98``).
+- ``tb/puc_tb.sv``, ``tests/cases/gen_cases.py`` and ``tests/cases/orbit/`` have the ``orbit``
+  run, which is in the bench runs of both grades. It fails on the 1.4 RTL.
+- ``tests/id_pairing/`` is a second testbench for IDs of 3564 or more and across both wraps,
+  listed as an extra bench for both grades, because the mutation check left a survivor in the
+  range condition that no run of the locked testbench reaches (``runs/release_1_5.rst``).
+- The interface states the orbit rule and its cases, and the sustained rate, the ``DENSITY``
+  set rule, the output spacing and the port behaviour around resets as the RTL gives them.
+- The ECO 1 patches, script, configuration and crossed benches are in ``eco/``,
+  ``signoff/puc_eco1.toml`` and ``tests/eco1_cross/`` as they ran at commit ``8f6a2b5``, outside
+  the build and CI.
+
+Figures
+-------
+
+=================================  ===================================  ===================================  ============================
+Figure                             1.125 GHz (``puc``)                  1.2 GHz (``puc_1200``)               Target
+=================================  ===================================  ===================================  ============================
+setup at SS, func                  +81.1 ps                             +25.1 ps                             +20 ps; +10 ps at 1.2 GHz
+hold at FF, func and shift         +7.9 ps; +7.9 ps before the ECO      the same database                    at least +5 ps
+power at SS, workload              28.93 mW, estimate                   30.37 mW, estimate; SLVT cells'      below 29.41 mW; at most
+                                                                        leakage 0.240 mW                     31.39 mW
+clock insertion delay at SS        240.2 to 286.1 ps                    the same                             at most 350 ps
+clock skew at SS                   45.9 ps                              the same                             at most 80 ps
+clock-network slew at SS           73.6 ps                              the same                             at most 100 ps
+clock slew at TT (sign-off)        48.0 ps                              the same                             at most 60 ps
+clock-gating checks, both levels   table +261.8 / +146.7 ps, entry      table +205.8 / +146.7 ps, entry      met
+                                   +205.3 / +102.8 ps (setup / hold)    +149.3 / +102.8 ps
+placed cells                       44,596, of them 816 spares           the same                             at most 51,000
+spare cells                        48 groups, 1.83%, reach 16.61 um     the same                             1% to 2%, about 20 um
+                                   (dense units 11.86 um)                                                    (14.1 um)
+hold cells                         1,112                                the same                             at most 3,738
+die                                170.40 x 114.94 um (19,585 um2)      the same                             at most 20,250 um2
+SLVT share                         2.4%                                 the same                             at most 28%
+static IR drop                     2.20% (13.8 mV), estimate            2.32% (14.6 mV), estimate            at most 3%
+timing models against flat timing  3.5 ps worst difference              3.5 ps under its constraints         within 5 ps
+input stall cycles, workload       0                                    0                                    0
+correction latency                 6 cycles                             6 cycles                             at most 7 cycles
+=================================  ===================================  ===================================  ============================
+
+All figures are from run ``clean-22``; the pre-ECO timing is ``pre-eco-22``, on its routed
+database before the ECO stage.
+
+Known limits
+------------
+
+- Power and IR drop are static estimates on the typical-only SRAM views, at each grade's
+  period.
+- DRC: eight draws of sign-off reach 147 of the 216 windows with 0 judged markers, and the
+  project's clip check passes on the other 69, with ACTIVE.LUP.1 not judged on clips
+  (``runs/drc_coverage.rst``).
+- The locked testbench alone catches 29 of the 30 drawn mutants. The survivor, the range
+  condition of ``is_behind`` stuck at 1 in the density-behind compare, is caught by
+  ``tests/id_pairing``, which sign-off does not count at a release.
+- The global-route hold repair's ``shift`` pass checks setup in ``shift`` only, so it can put a
+  delay cell where functional setup pays for it. The ECO stage's threshold swaps mend such
+  paths; the repair itself is unchanged.
+- The ECO stage's setup target of 15 ps is a margin over its own session's timing, set from
+  one run (``eco-target-11``).
+- The ECO hold test was last run on the 1.4 base, where it failed (``eco-hold-test-19``,
+  ``runs/eco_hold_test.rst``); it was not run on 1.5.
+- ``signoff/puc_1200.toml`` lists no planted fault; the faults of ``signoff/puc.toml`` run on
+  the same files at 889 ps.
+- The limits of 1.4 and 1.3 below that concern the base still hold.
+
 Release 1.4
 ===========
 

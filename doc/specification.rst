@@ -727,6 +727,11 @@ synthesis holds 40,932 cells, 782 fewer than in 1.3, and run ``clean-19`` placed
 of them 46 spare groups of 17, 782 spares, 1.82%; the group count follows the reach on the
 new placement.
 
+Release 1.5 compares bunch IDs below 3564 modulo 3564 at the twelve ordered stream pairs of
+the deposit swap and the two compares of the pairing. The flat synthesis holds 42,626 cells,
+1,694 more than in 1.4, and run ``clean-22`` placed 44,596 cells, of them 48 spare groups of
+17, 816 spares, 1.83%.
+
 Speed grades
 ============
 

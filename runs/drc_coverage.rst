@@ -542,3 +542,63 @@ there, and no GATE.S.1 marker. The one M1.S.4-5 marker is a rule that sign-off l
 that stock blocks break; whether the layout should carry it was not examined further, and it
 was not mended. The clip check remains the project's own stand-in for the windows that
 sign-off does not draw, and the self-test of the check was not run again on this layout.
+
+Release 1.5 (drc-draws-22, drc-clips-22)
+========================================
+
+Run ``drc-draws-22``: the default draw of ``clean-22``'s own sign-off run and seven seeded draws
+on the same database (``signoff run signoff/puc.toml --only drc --seed N --out
+build/signoff/drc-seedN``, all seven side by side at ``-j`` 2, 628 to 650 s each), seeds 7, 13,
+20, 31, 22, 45 and 98 as for 1.4. The 1.5 die is 0.87 um wider, which gives a grid of 18 by 12
+windows. Every draw passed with 0 judged markers. Counted with ``$PYTHON_EXE
+scripts/drc_coverage.py --gds .../7_eco.gds build/signoff/puc build/signoff/drc-seed*``::
+
+    build/signoff/puc  seed -  layout dd06ef9965f9  windows 44  new 44
+      markers 18977  judged 0  stock 18977  failed rules none
+    build/signoff/drc-seed13  seed 13  layout dd06ef9965f9  windows 44  new 32
+      markers 17792  judged 0  stock 17792  failed rules none
+    build/signoff/drc-seed20  seed 20  layout dd06ef9965f9  windows 44  new 20
+      markers 19218  judged 0  stock 19218  failed rules none
+    build/signoff/drc-seed22  seed 22  layout dd06ef9965f9  windows 44  new 10
+      markers 18884  judged 0  stock 18884  failed rules none
+    build/signoff/drc-seed31  seed 31  layout dd06ef9965f9  windows 44  new 14
+      markers 17426  judged 0  stock 17426  failed rules none
+    build/signoff/drc-seed45  seed 45  layout dd06ef9965f9  windows 44  new 12
+      markers 18932  judged 0  stock 18932  failed rules none
+    build/signoff/drc-seed7  seed 7  layout dd06ef9965f9  windows 44  new 7
+      markers 18959  judged 0  stock 18959  failed rules none
+    build/signoff/drc-seed98  seed 98  layout dd06ef9965f9  windows 44  new 8
+      markers 17969  judged 0  stock 17969  failed rules none
+    grid 18 x 12 cells of 9.467 x 9.578 um over a die of 170.398 x 114.938 um
+    coverage 147 of 216 windows in 8 draws
+
+Run ``drc-clips-22``: ``make drc-full`` (``DRC_FULL_JOBS`` = 8) clipped the 69 windows that the
+eight draws leave and passed, in 263 s::
+
+    drc_full: the deck ran 258 rules on 69 flat clips with a halo of 1.5 um, 69 windows that no draw reached
+    drc_full: 8 draws reached 147 of 216 windows, listed 15 rules as unjudged
+      ACTIVE.LUP.1                 13        7  NOT JUDGED on clips: a device's distance to its substrate tap, up to 30 um (sized(30.um) in the deck), longer than the halo; the taps are checked by sign-off's lvs wells item
+      LIG.LISD.S.7                 64        8  listed by the draws as a rule that stock blocks break
+      LIG.S.4-5                   582       26  listed by the draws as a rule that stock blocks break
+      M1.S.2                      610       28  listed by the draws as a rule that stock blocks break
+      M1.S.6                       27        8  listed by the draws as a rule that stock blocks break
+      M4.S.3                        4        2  listed by the draws as a rule that stock blocks break
+      M4.S.5                       72       18  listed by the draws as a rule that stock blocks break
+      M5.S.5                       28        8  listed by the draws as a rule that stock blocks break
+      V0.S.1                       29       11  listed by the draws as a rule that stock blocks break
+      V1.S.4                      118       24  listed by the draws as a rule that stock blocks break
+      V2.M3.AUX.2                2313       48  listed by the draws as a rule that stock blocks break
+      V4.M5.AUX.2                8859       69  listed by the draws as a rule that stock blocks break
+      V5.M6.AUX.2                1568       69  listed by the draws as a rule that stock blocks break
+      V6.M7.AUX.2                3514       40  listed by the draws as a rule that stock blocks break
+      V7.M8.AUX.2                3759       23  listed by the draws as a rule that stock blocks break
+    drc_full: 21560 markers in the clipped windows
+    drc_full: not judged on clips: ACTIVE.LUP.1
+    drc_full: PASS, every other marker in the clipped windows is of a rule that the draws showed and passed
+
+Together, the eight draws and the 69 clips put the flow's deck over every window of the 1.5
+layout. On the drawn windows sign-off judged 0 markers. On the clipped windows the project's
+own check found only rules that the draws showed and passed, with ACTIVE.LUP.1 not judged
+there. The M1.S.4-5 marker of the 1.4 layout does not recur: no draw and no clip of the 1.5
+layout reports a marker of that rule. The clip check remains the project's own stand-in for the windows
+that sign-off does not draw, and its self-test was not run again on this layout.

@@ -232,6 +232,33 @@ clean-20                make signoff at         +24.3 at   0          +6.7      
                         b315982, PASS (puc and  833 ps,                                               clean-19's
                         puc_1200)               +80.3 at
                                                 889 ps
+orbit-1-4               bench of 1.4 RTL with   -          -          -          -            -       orbit run fails in
+                        the orbit run, FAIL                                                           phase 1
+function-21             lock to mutants at      -          -          -          -            -       29 of 30 mutants,
+                        3908e98, PASS                                                                 one survivor
+clean-21                make signoff at         not timed  not timed  not timed  not reached  -       stopped by hand at
+                        3908e98, stopped                                                              global route
+function-22             lock to mutants at      -          -          -          -            -       30 of 30 with the
+                        21e2975, PASS                                                                 pairing bench
+ci-22                   make ci at 21e2975,     -          -          -          -            -       1,343 s beside
+                        PASS                                                                          clean-22
+clean-22                make signoff at         +25.1 at   0          +7.9       0            0       44,596 cells, 816
+                        21e2975, PASS (puc and  833 ps,                                               spares; 28.93 and
+                        puc_1200)               +81.1 at                                              30.37 mW
+                                                889 ps
+pre-eco-22              sign-off's slack on     +30.8 at   0          +7.9       -            -       before the ECO
+                        the routed database     833 ps,                                               stage
+                        of clean-22, both       +86.8 at
+                        grades                  889 ps
+release-22              release run of puc on   +81.1      0          +7.9       0            0       30 passed, record
+                        clean-22, PASS                                                                compared
+release-1200-22         release run of          +25.1      0          +7.9       0            0       29 passed, record
+                        puc_1200 on clean-22,                                                         compared
+                        PASS
+drc-draws-22            seven seeded draws on   -          -          -          -            0       147 of 216 windows
+                        clean-22, PASS                                                                with the default
+drc-clips-22            clip check of the 69    -          -          -          -            -       PASS, only rules
+                        other windows, PASS                                                           the draws passed
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -319,7 +346,17 @@ by ``make slack-classes`` on its result. ``clean-19`` is ``make signoff`` from a
 ``2017e04`` (80.3 minutes), which signs off release 1.4; its ``6_final.def`` equals that of
 ``clean-18`` byte for byte. The rows of ``puc_eco1`` in ``signoff.csv`` are those of ``clean-17``.
 
-``make signoff`` from a clean checkout took 90 minutes in ``clean-17``, which builds ECO 1 and
+The 1.5 runs are recorded in ``release_1_5.rst``. ``orbit-1-4`` ran sign-off's design and bench
+checks on a copy of the checkout with the 1.4 ``rtl/event_control.sv`` and the locked ``orbit``
+run. ``function-21`` and ``function-22`` are ``make function`` before and after the pairing
+testbench. ``clean-21``, ``make signoff`` from a clean checkout of ``3908e98``, was stopped by
+hand after 32 minutes in global route, because the pairing testbench changed the sign-off
+configuration; ``clean-22`` at ``21e2975`` built from the same flow inputs. ``pre-eco-22`` ran
+sign-off's slack check of both configurations on the routed database of ``clean-22`` before
+the ECO stage.
+
+``make signoff`` from a clean checkout took 89 minutes in ``clean-22``, the first 22 of them
+beside ``ci-22``, 90 minutes in ``clean-17``, which builds ECO 1 and
 signs off both parts, 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
 in ``clean-14`` and 78 in ``clean-8``, on a machine with 15 cores and 48 GiB. A rerun of
 ``make signoff`` from a fresh clone of ``f192400`` took 127 minutes. It is not in the table.
@@ -332,4 +369,5 @@ commit ``510aa43``, after the 1.3 records, in 830 s (run ``ci-17b``). For 1.4, r
 failed after 890 s in the table compare, whose correction checks still expected releases 1.0
 and 1.1 to be equal to the ECO 1 RTL (55,134 mismatching cycles against each); with ECO 1's
 zero test applied to the older releases (``7ec88ca``), run ``ci-19b`` passed in 987 s, the flow
-through placement at 833 ps included.
+through placement at 833 ps included. For 1.5, run ``ci-22`` at ``21e2975`` passed in 1,343 s, at a lower
+priority beside ``clean-22``.
