@@ -109,8 +109,10 @@ Known limits
   paths; the repair itself is unchanged.
 - The ECO stage's setup target of 15 ps is a margin over its own session's timing, set from
   one run (``eco-target-11``).
-- The ECO hold test was last run on the 1.4 base, where it failed (``eco-hold-test-19``,
-  ``runs/eco_hold_test.rst``); it was not run on 1.5.
+- The ECO hold test fails on the 1.5 base (``eco-hold-test-22``, ``runs/eco_hold_test.rst``):
+  under the raised hold uncertainty, round 0 put 2,197 delay cells ahead of the misses and
+  routed clean, and round 1 stopped with GRT-0013 when a tried delay cell was taken out
+  inside the incremental global route. The flow's own run gave the stage no hold miss.
 - ``signoff/puc_1200.toml`` lists no planted fault; the faults of ``signoff/puc.toml`` run on
   the same files at 889 ps.
 - The limits of 1.4 and 1.3 below that concern the base still hold.

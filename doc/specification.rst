@@ -173,7 +173,8 @@ with 6 fractional bits, so adding 32 and shifting by 6 rounds half up to an inte
 subtrahend reaches 261,872 at the largest area and density, so it is kept at 18 bits and the
 compare with the 16-bit energy is made at 18 bits. A cluster flit is on ``cout_data`` 6
 cycles after the cycle in which its read address is at the cluster RAM, within the limit of
-7. The first cluster flit of an event therefore follows its header by 6 cycles.
+7. The output header is loaded at the edge that sets the first read address, so the first
+cluster flit of an event follows its header by 6 cycles.
 
 =====  ==================  ========================================================
 Stage  Register            Action

@@ -262,3 +262,35 @@ placed around it. A known remedy is to destroy the wires of the nets on such a p
 route again; it was not tried in this release. The failing test stays in, and it is listed
 in the release notes. The flow's own runs (``clean-18``, ``clean-19``) gave the ECO stage no
 hold miss, so the branch that failed here did not run in them.
+
+Release 1.5 (eco-hold-test-22, FAIL)
+====================================
+
+``make eco-hold-test`` at commit ``21e2975`` on the routed database of ``clean-22`` failed in
+824 s. The check failed on the input as it must, with 2,248 func and 374 shift hold misses
+under the raised uncertainty::
+
+    check: func  hold  worst    -9.0 ps, 2248 endpoints below 0, 0 of them left by the ECO
+    check: shift hold  worst    -6.7 ps, 374 endpoints below 0, 0 of them left by the ECO
+    check: FAIL (2622)
+
+Round 0 of the ECO stage put a delay cell ahead of 2,239 misses, gave up 39 for want of setup
+slack, made 4 threshold swaps and 2,197 new cells, and routed the 4,394 touched nets again
+with 0 router violations, so the ``DRT-1231`` stop of ``eco-hold-test-19`` did not recur. It
+left 40 hold misses, 8 of them not yet given up, and setup paths into
+``u_ingest1.queue_q`` at +2.1 ps and up, under the 15 ps target. Round 1 then stopped in its
+incremental global route::
+
+    eco: round 0 leaves 40 hold misses, 8 not yet given up
+    [INFO RSZ-0026] Removed 6 buffers.
+    [ERROR GRT-0013] Net _07347_ is not present in FastRouteCore structures when trying to merge with net eco_hold_100098576
+    Error: eco.tcl, 216 GRT-0013
+    eco: round 1 stopped
+
+In round 1, a delay cell that the stage tries ahead of a pin and then takes out again with
+``remove_buffers``, because no cell of its list keeps setup, is removed between
+``global_route -start_incremental`` and ``-end_incremental``. Asked to merge the removed cell's
+nets, the global router did not hold one of them (``_07347_``). No round-1 database was written, so the check after the ECO
+did not run. The stage was not mended in this release, which changes no flow script. The
+failing test stays in and is listed in the release notes. The flow's own run (``clean-22``)
+gave the ECO stage no hold miss, so the branch that failed here did not run there.

@@ -118,6 +118,8 @@ Not checked, and open
   by ``tests/id_pairing``, which does not count at a release.
 - The clock insertion grew by 33 ps on the new placement and the skew at FF by 9.7 ps. The
   cause was not examined further, since both stay within their targets.
+- The ECO hold test fails on this base (``eco-hold-test-22``, ``eco_hold_test.rst``): round 1
+  stopped with GRT-0013 after round 0 had routed 2,197 delay cells clean.
 - The hold repair of the global-route stage's ``shift`` pass can put a delay cell where it
   costs functional setup; the ECO stage's threshold swaps mend such paths afterwards.
 - The ECO stage's setup target (15 ps) is a margin set from one run.

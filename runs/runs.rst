@@ -259,6 +259,11 @@ drc-draws-22            seven seeded draws on   -          -          -         
                         clean-22, PASS                                                                with the default
 drc-clips-22            clip check of the 69    -          -          -          -            -       PASS, only rules
                         other windows, PASS                                                           the draws passed
+eco-hold-test-22        ECO hold branch on      -          -          -9.0 in    -            0       2,197 cells routed
+                        clean-22, FAIL                                the input                       in round 0, round 1
+                                                                                                      stopped (GRT-0013)
+ci-23                   make ci at 403f150,     -          -          -          -            -       834 s
+                        PASS
 ======================  ======================  =========  =========  =========  ===========  ======  ====================
 
 Cells are placed standard cells without the 3,938 (3,978 at 16 columns) tap cells. Area is
@@ -355,6 +360,9 @@ configuration; ``clean-22`` at ``21e2975`` built from the same flow inputs. ``pr
 sign-off's slack check of both configurations on the routed database of ``clean-22`` before
 the ECO stage.
 
+``eco-hold-test-22`` is recorded in ``eco_hold_test.rst``; its hold figure is under the
+raised uncertainty of the test.
+
 ``make signoff`` from a clean checkout took 89 minutes in ``clean-22``, the first 22 of them
 beside ``ci-22``, 90 minutes in ``clean-17``, which builds ECO 1 and
 signs off both parts, 75 minutes in ``clean-15``, 74 in ``clean-16``, 70
@@ -370,4 +378,4 @@ failed after 890 s in the table compare, whose correction checks still expected 
 and 1.1 to be equal to the ECO 1 RTL (55,134 mismatching cycles against each); with ECO 1's
 zero test applied to the older releases (``7ec88ca``), run ``ci-19b`` passed in 987 s, the flow
 through placement at 833 ps included. For 1.5, run ``ci-22`` at ``21e2975`` passed in 1,343 s, at a lower
-priority beside ``clean-22``.
+priority beside ``clean-22``, and run ``ci-23`` at ``403f150``, after the 1.5 records, in 834 s.

@@ -77,8 +77,10 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
 - Hold repair in the `shift` pass can put delay where functional setup pays for it; the ECO
   stage's swaps mend such paths afterwards.
 - The ECO stage's setup target (15 ps) is a margin set from one run.
-- The ECO hold test failed on the 1.4 base (DRT-1231 in the route of 1,930 delay cells,
-  `runs/eco_hold_test.rst`) and was not run on 1.5.
+- The ECO hold test fails on the 1.5 base: round 0 placed and routed 2,197 delay cells
+  clean, and round 1 stopped with GRT-0013 after taking a tried delay cell out inside the
+  incremental global route (`runs/eco_hold_test.rst`). On the 1.4 base it had stopped with
+  DRT-1231.
 - `signoff/puc_1200.toml` lists no planted fault of its own.
 - The clip check is the project's own stand-in for the 69 windows that no draw reached, and
   leaves ACTIVE.LUP.1 unjudged there.
@@ -94,8 +96,9 @@ Open, or covered in part (detail in the known limits of `doc/release_notes.rst`)
 
 ## Building and testing
 
-The test command is `make ci`, also run by `.ci/run`, which passed at `21e2975` in 1,343 s in a
-fresh clone with an empty HOME, beside a `make signoff` run (run `ci-22`). It checks the generated constraints
+The test command is `make ci`, also run by `.ci/run`, which passed at `403f150` in 834 s in a
+fresh clone with an empty HOME (run `ci-23`; `ci-22` at `21e2975` passed in 1,343 s beside a
+`make signoff` run). It checks the generated constraints
 against their generator, runs sign-off's lock, design, bench, coverage and mutants checks at
 1.125 GHz and lock, design and bench at 1.2 GHz, `tb/unit/run.sh`, `scripts/xprop/run.sh`, the
 table compare, and the flow through placement at 833 ps with the floorplan check and
