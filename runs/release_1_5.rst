@@ -82,8 +82,9 @@ static IR drop                      2.13% and 2.25%                     2.20% (1
 timing models, worst difference     3.6 ps                              3.5 ps                              3.5 ps (under its constraints)      within 5 ps
 input stall cycles, workload        0                                   0                                   0 (at 833 ps)                       0
 correction latency                  6 cycles                            6 cycles (``tb/unit``)              6 cycles                            at most 7 cycles
-mutants                             30/30, 20/20                        30/30 (29/30 by the locked bench    the same RTL                        at least 1.3's
-                                                                        alone), 20/20
+mutants                             30/30, 20/20                        30/30 (29/30 by the locked bench    the same RTL                        at least 1.3's; by the
+                                                                        alone), 20/20                                                           locked bench alone, one
+                                                                                                                                                short
 coverage, lines and branches        100% and 99.47%                     100% of 512, 99.47% of 190          the same RTL                        at least 1.3's
 planted faults caught               10 of 10                            10 of 10                            none listed                         every one
 ==================================  ==================================  ==================================  ==================================  ==========================

@@ -52,7 +52,7 @@ Cells of the final database by unit, spare groups as white outlines (`make final
 | timing models | within 5 ps | 3.5 ps | 3.5 ps under its constraints |
 | input stall, correction latency | 0, <= 7 cycles | 0, 6 cycles | 0 at 833 ps |
 | equiv, rtl, crossings, structure | pass | pass | pass |
-| mutants, coverage | at least 1.3's | 30/30 (29/30 by the locked bench alone), 20/20; 100% lines, 99.47% branches | the same RTL |
+| mutants, coverage | at least 1.3's | 30/30 with the pairing bench, 29/30 by the locked bench alone (one short of 1.3's), 20/20; 100% lines, 99.47% branches | the same RTL |
 | scan shift, four-state run | pass | pass | the same netlist |
 
 Clock figures are from `scripts/clock_check.tcl`, spare, SLVT and outline figures from
